@@ -31,7 +31,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: build/flow/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_place.odb --out build/signoff/early
