@@ -7,7 +7,8 @@ CONFIG  := signoff/zurna_ofe.toml
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all vectors vectors-check unit bench ci-function early loops check-loops-bad ci clean
+.PHONY: all vectors vectors-check unit bench ci-function early loops check-loops-bad ci clean \
+  loops-final clock-report-final scan-shift-final signoff
 
 all: flow-place
 
@@ -56,8 +57,33 @@ check-loops-bad: build/flow/3_place.odb flow/scripts/loop_report.tcl
 	fi
 
 # continuous integration, through global placement
-ci: vectors-check unit reset-x reset-x-bad ci-function flow-place early loops check-floorplan-bad check-loops-bad
+# The SLVT share is taken on the placed cells here, as the flow ends there.
+ci: SLVT_DB = build/flow/3_place.odb
+ci: vectors-check unit reset-x reset-x-bad ci-function flow-place early loops check-floorplan-bad check-loops-bad \
+  scan-shift scan-shift-bad check-slvt check-slvt-bad check-utilization check-utilization-bad
 	@echo "ci: done"
+
+# Own checks on the final database, with the extracted parasitics of the
+# views stage
+FINAL_RESULTS := build/flow/results
+
+loops-final: $(FINAL_RESULTS)/zurna_ofe_slow.lib flow/scripts/loop_report.tcl
+	$(LOOP_ENV) LOOP_DB=$(FINAL_RESULTS)/6_final.odb LOOP_SPEF=$(FINAL_RESULTS)/6_final_slow.spef \
+	  LOOP_REPORT=build/flow/reports/6_final_loops.txt openroad -exit -no_splash -threads 8 flow/scripts/loop_report.tcl
+
+clock-report-final: $(FINAL_RESULTS)/zurna_ofe_slow.lib $(FINAL_RESULTS)/zurna_ofe_fast.lib flow/scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_PARASITICS=spef $(FLOW_OPENROAD) \
+	  -log build/flow/logs/6_final_clocks.log flow/scripts/clock_report.tcl
+
+# Scan shift through every chain of the final netlist
+scan-shift-final: $(FINAL_RESULTS)/6_final.odb
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_BUILD=build/flow/scan_final
+
+# The whole sign-off, from a clean checkout: the flow to GDS and the views,
+# the own checks on the final database, then every check of the sign-off
+# command in both modes at both corners
+signoff: flow-final clock-report-final loops-final scan-shift-final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
 clean:
 	rm -rf build/flow build/signoff

@@ -23,14 +23,16 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
 # Build the trees
-# Every clock buffer is LVT, the flavour of the flops. The tree gets no
-# non-default rule, because repair_timing after it can stop at ODB-0445 with
-# one. Dummy loads stay out, because the builder finds no master for its dummy
-# inverter in this database (CTS-0118).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Every clock buffer is an LVT BUFx12f, the flavour of the flops. The tree gets
+# no non-default rule, because repair_timing after it can stop at ODB-0445
+# with one. Dummy loads stay out, because the builder finds no master for its
+# dummy inverter in this database (CTS-0118). The clock gates are not
+# balanced by insertion delay: the builder did that with chains of delay
+# buffers ahead of the register tree, which put every flop near 720 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 puts "cts: trees built"
 
 # Find the leaf nets below a clock net that clock flops
@@ -67,6 +69,10 @@ proc driver_location {net} {
 }
 
 # Hang each SRAM on the nearest leaf of its own clock
+# Each SRAM gets a buffer of its own beside its clock pin, because the
+# nearest leaf can lie 50 um away, and its wire alone then gives the pin a
+# slew of 250 ps at SS.
+set um [expr {double([$block getDefUnits])}]
 foreach {iterm net} $sram_clocks {
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set best $net
@@ -82,8 +88,13 @@ foreach {iterm net} $sram_clocks {
     }
   }
   $iterm connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDefUnits])}]]
+  set name [[$iterm getInst] getName]
+  set pin [get_pins [string map {\\ ""} $name]/clk]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [string map {\\ ""} [$best getName]]] \
+    -load_pins $pin -location [list [expr {$x / $um - 3.0}] [expr {$y / $um}]] \
+    -buffer_name [string map {/ _} ${name}]_clock -net_name [string map {/ _} ${name}]_clock
+  puts [format "cts: %s on %s through its own buffer, leaf driver %.1f um away" $name [$best getName] \
+    [expr {$best_distance / $um}]]
 }
 
 # Legalize the clock buffers
