@@ -11,8 +11,9 @@ if {![grt::have_routes]} {
 set drc_report $flow_build/reports/5_2_route_drc.rpt
 
 # Route
+# The layers come from set_routing_layers in stage_setup: this OpenROAD
+# stops at -bottom_routing_layer and -top_routing_layer (DRT-0509).
 detailed_route -output_drc $drc_report -output_maze $flow_build/reports/5_2_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed 1 -drc_report_iter_step 10 -verbose 1
 
 # Count the markers left
