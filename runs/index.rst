@@ -24,6 +24,8 @@ r11   r02 data-    clock tree    -241.8    -13,902.1   -458.5 n/a       n/a    n
       base                                             (SS)
 r12   r02 data-    global route  -303.8    -29,879.1   -164.4 0         n/a    n/a          :doc:`r12_global_route`
       base                                             (FF)
+r13   r05 data-    clock tree    -94.2     -3,900      -216.5 n/a       n/a    n/a          :doc:`r13_clock_tree_options`
+      base         (no repair)                         (SS)
 ====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
 
 .. toctree::
@@ -37,3 +39,4 @@ r12   r02 data-    global route  -303.8    -29,879.1   -164.4 0         n/a    n
    r06_mutants
    r11_clock_tree
    r12_global_route
+   r13_clock_tree_options
