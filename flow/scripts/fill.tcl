@@ -14,6 +14,25 @@ set results $flow_build/results
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+
+# Give every net that bears an instance's name a name of its own
+# A Verilog scope cannot hold a wire and an instance of one name, and the
+# tree stage gave each SRAM clock buffer and its output net the same name,
+# so Yosys refused the final netlist (r14). The layout is unchanged.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "fill: $new_name exists already"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "fill: $renamed nets renamed apart from instances"
+
 write_db $flow_build/6_1_fill.odb
 
 # Final database and hand-off files
