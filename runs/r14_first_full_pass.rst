@@ -107,3 +107,32 @@ tree; neither was run.
 
 .. image:: pictures/r14_place.png
    :alt: zurna_ofe after placement, cells coloured by unit
+
+Detailed route
+--------------
+
+The first detailed route stopped at its first command: this OpenROAD
+refuses ``-bottom_routing_layer`` and ``-top_routing_layer`` (DRT-0509). The
+layers now come from ``set_routing_layers`` alone (ec75643). The second took
+67.2 minutes at 14 threads, 51.1 of them in the router: 36,746 violations
+after the first iteration, 5,217 after the second, none at the end. The
+router's antenna check found 0 net and 0 pin violations (the kit sets no
+antenna rules).
+
+Fill and GDS
+------------
+
+Fill placed 600,444 filler cells in 1.6 minutes (760,619 instances). KLayout
+wrote the GDS from the DEF with the kit's cell layouts; the SRAMs have no
+layout and stay empty. ``flow/scripts/gds_check.py`` found no orphan cell
+and nothing on M1 to M9 or V0 to V8 over the keep-out.
+
+The first whole ``signoff run`` stopped its netlist checks (rtl, structure,
+crossings, equiv) at once: Yosys refused the final netlist, because each SRAM
+clock buffer of the tree stage and its output net bear one name, and a
+Verilog scope cannot hold both. The run was stopped, the fill stage now
+renames such nets (8 of them, the layout unchanged; commit 238f27a), and
+fill and GDS were made again from the routed database.
+
+.. image:: pictures/r14_layout.png
+   :alt: zurna_ofe final GDS, routing layers M2 to M9
