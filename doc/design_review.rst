@@ -103,7 +103,11 @@ First review
      - high
      - The address-phase decode may feed the ``ahb_hreadyout`` and
        ``ahb_hresp`` flops, inside the 1.25 ns input budget.
-     - run ``test=ahb``, AHB port timing at sign-off
+     - run ``test=ahb``; AHB port timing at sign-off in run r14: the worst
+       ``hclk`` setup path in ``func`` starts at ``ahb_haddr`` with +752.2 ps
+       at SS, and the address-phase decode reaches ``ahb_hreadyout`` with
+       +759.6 ps and ``ahb_hresp`` with +779.3 ps, inside the 1.25 ns input
+       budget; ``hclk`` hold +30.5 ps at SS and +7.2 ps at FF
 
 Second review
 -------------

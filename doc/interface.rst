@@ -165,7 +165,9 @@ Registers
 
 The AHB-Lite slave serves word accesses (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size, an unaligned address or an unmapped address gets
-the two-cycle ERROR response. Accesses to core registers and to the CP window
+the two-cycle ERROR response. A transfer starts when ``ahb_htrans[1]`` is
+high: IDLE and BUSY are no transfer, and NONSEQ and SEQ are served alike, so
+``ahb_htrans[0]`` is not read. Accesses to core registers and to the CP window
 cross to ``clk`` and take several ``hclk`` cycles with ``ahb_hreadyout`` low.
 Core registers keep their value while the fabric alone is reset.
 

@@ -26,3 +26,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lock-up latch where a scan chain passes from hclk to clk flops (doc/plan.rst, Scan)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on HTRANS[1] alone: IDLE and BUSY are both no transfer, and NONSEQ and SEQ are served alike (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[11]"]
+reason = "descriptor bit 11 is reserved, written 0 and ignored (doc/interface.rst, Descriptor)"
+
+# Clock-domain crossings of zo_cdc and the two reset synchronizers
+# (doc/plan.rst, Clocks and resets; rtl/zo_cdc.sv)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_n", "u_cdc.request_n", "u_cdc.in_reset"]
+reason = "four-phase handshake: request to clk, acknowledge and the core's reset state to hclk, each through a two-flop zo_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.stage1"]
+reason = "fabric reset, asynchronous assertion and synchronous release in zo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "core reset, asynchronous assertion and synchronous release in zo_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.reg_addr", "u_cdc.reg_wdata", "u_cdc.reg_write"]
+reason = "request data held on hclk from the start of a handshake to its end; clk reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.h_error", "u_cdc.h_rdata"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata"]
+reason = "answer held on clk while the acknowledge is low; hclk takes it only after the synchronized acknowledge"
