@@ -234,3 +234,23 @@ core, with a mesh on M7, M8 and M9 above them. M8 and M9 carry no signals and
 form the block's supply pins. Each SRAM gets a macro grid from M4 to M5. The
 static drop must stay within 3% of the supply on each rail, at the workload's
 power with 3 mW added for each macro.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit cf20c48, the last commit that
+changed ``rtl/``. The first full pass (run r14: tree, routing, GDS and the
+whole sign-off run in both modes) called for no RTL change: its misses lie in
+the clock tree, the hold repair and the timing that follows from them, and
+its netlist findings (the scan lock-up latch and two inputs that the
+interface leaves unread) are listed in ``signoff/zurna_ofe.toml`` with their
+reasons. Its RTL-to-netlist comparison is open: 3,220 register next states
+differ from the RTL while the final netlist equals the synthesized one and
+the bench passes on both; should its cause prove to lie in the RTL, the fix
+is such a change with that report as its reason. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
+
+The outline that r14 laid out is the one to freeze: die 321.30 x 190.89 um
+(61,333 um2), core 316.98 x 186.57 um, keep-out 105.62 x 74.52 um in the
+south-west corner.

@@ -26,6 +26,9 @@ r12   r02 data-    global route  -303.8    -29,879.1   -164.4 0         n/a    n
       base                                             (FF)
 r13   r05 data-    clock tree    -94.2     -3,900      -216.5 n/a       n/a    n/a          :doc:`r13_clock_tree_options`
       base         (no repair)                         (SS)
+r14   6ba544c to   routed,       -302.5    -3,037      -146.2 0         0      19,582       :doc:`r14_first_full_pass`
+      238f27a      sign-off                            (shift
+                   (SS, signoff)                       SS)                  (placed)
 ====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
 
 .. toctree::
@@ -40,3 +43,4 @@ r13   r05 data-    clock tree    -94.2     -3,900      -216.5 n/a       n/a    n
    r11_clock_tree
    r12_global_route
    r13_clock_tree_options
+   r14_first_full_pass

@@ -136,3 +136,100 @@ fill and GDS were made again from the routed database.
 
 .. image:: pictures/r14_layout.png
    :alt: zurna_ofe final GDS, routing layers M2 to M9
+
+Own checks on the final database
+--------------------------------
+
+Run with 2 threads beside the sign-off run, from the final database and the
+SPEF of each corner that the views stage extracted (``make views check-slvt
+check-utilization clock-report-final loops-final scan-shift-final``).
+
+* Views: SPEF, Liberty and the LEF abstract, one corner per session, 6.9
+  and 6.8 minutes. The abstract already obstructed the keep-out on every
+  layer, so the stage added no obstruction.
+* SLVT share: 18,298 of 154,346 standard cells, 11.9% (10.3% of their
+  area), within 32%.
+* Utilization: 53.9% of the core less the keep-out with the synthesized
+  area (the floorplan's figure; 46.8% over the whole core).
+* Clock latencies with extracted wires (``6_final_clocks.txt``):
+
+  =====  ======  =====  ========  =========  ========  =========
+  clock  corner  sinks  min (ps)  mean (ps)  max (ps)  skew (ps)
+  =====  ======  =====  ========  =========  ========  =========
+  clk    SS      21253  207.1     329.9      641.9     434.8
+  clk    FF      21253  127.6     208.0      421.9     294.3
+  hclk   SS      111    57.3      126.4      137.5     80.2
+  hclk   FF      111    33.9      74.9       82.1      48.1
+  =====  ======  =====  ========  =========  ========  =========
+
+  The SRAM clock pins lie 23 to 81 ps before the mean at SS; the highest
+  register clock pin slew is 88.7 ps at SS.
+
+* Loops, SS, extracted wires, ideal clocks (the report's register-to-itself
+  paths launch and capture on one pin): all 2,388 register-to-itself paths
+  positive, the worst +138.9 ps (``u_pilot``); loop A (resampler) +458.6
+  ps, loop B +470.1 ps (guard), +507.4 ps (P1 prefix) and +628.3 ps (P1
+  postfix), each a single cycle.
+* Scan shift of the final netlist (``scan-shift-final``, Icarus, built in
+  285 s): all 16 chains pass, 1,335 flops on chains 0 to 8 and 1,334 on
+  chains 9 to 15, inversions as reported, the lock-up latch on chain 2, no
+  mismatch in 8,060 shift cycles.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/zurna_ofe.toml --out build/signoff/full`` (signoff
+1.6d) on the final database and GDS above, in the scratch worktree, so the
+lock check had no ``../shared/lock`` there and was not applied (N/A); it
+passes in CI and in the ``--only`` run below. The run was started by hand as
+soon as the GDS existed, beside the views and own checks, and took about an
+hour. Timing is the sign-off's own, in both modes at SS, TT and FF with its
+own extraction; worst slack of each clock group, in ps, from its reports:
+
+=====  ======  =========  =========  ========  ========
+mode   corner  clk setup  hclk       clk hold  hclk
+                          setup                hold
+=====  ======  =========  =========  ========  ========
+func   SS      **-302.5** +752.2     +11.9     +30.5
+func   TT      **-44.4**  +875.0     +8.8      +17.4
+func   FF      +77.0      +946.0     **-0.1**  +7.2
+shift  SS      +2,051.7   +1,762.8   **-146.2** +30.5
+shift  TT      +2,081.4   +1,806.6   **-114.0** +17.4
+shift  FF      +2,065.3   +1,832.1   **-100.7** +7.2
+=====  ======  =========  =========  ========  ========
+
+Failing endpoints: func setup 114 at SS (TNS -3,037 ps) and 1 at TT; func
+hold 1 at FF (a scan input, -0.098 ps); shift hold 70 at SS, 118 at TT and
+218 at FF (TNS -5,594, -4,853 and -5,478 ps). The ``hclk``-to-``clk`` max
+delay paths of ``zo_cdc`` have +280.9 ps at SS.
+
+* The func setup misses are ``mem_rd_rsp_data`` inputs to
+  ``u_mem_rd/response_data``: hold repair put an HB4xp67 at the input pin,
+  which drives 31 fF of wire with a 600 ps slew, and two BUFx2 after it
+  (-302.5 ps for bit 231). The sign-off times the input against a register
+  clock pin about 357 ps down the tree, the repair constraint otherwise.
+* The shift hold misses run from ``u_cdc`` hold registers on ``hclk`` to
+  ``u_regs`` on ``clk`` (worst ``reg_addr[8]`` to ``cp_addr[6]``): in shift
+  both ports carry one clock, but the repair constraint, like ``func``,
+  treats them as asynchronous, so no repair saw these paths.
+* Electrical: 620 pins over the 320 ps slew limit at SS (worst 681.4 ps at
+  ``hold15386/A``) and 23 over the capacitance limit (worst 34.2 fF at
+  ``hold31231/Y``), nearly all on HB4xp67 hold buffers inserted after the
+  last ``repair_design``; 431 and 427 slew misses at TT and FF.
+* rtl: 3,220 of 21,349 registers' next states differ from the RTL and one
+  SRAM input (``u_p1.u_lag0.u_macro/we_in``) was not matched; 260 RTL and
+  263 netlist registers have no partner, most in ``u_fft`` (the carry-save
+  products of ``zo_fft_cmul``). The final netlist equals the synthesized one
+  (equiv passes) and the bench passes on both (gatesim), so the differences
+  arise between the RTL and synthesis; their cause is not yet found.
+* structure (the scan lock-up latch, ``ahb_htrans[0]`` and ``desc_data[11]``
+  unread) and crossings (3,820 crossings with no entry) failed only for want
+  of entries. With the entries of 4803163, ``signoff run --only
+  lock,structure,crossings --out build/signoff/netlist`` on the same database
+  passed all three.
+* Passed: size, design, bench, coverage, mutants, gatesim (synthesized and
+  final netlists, three random starts and all ones), equiv, placement, grid,
+  macros, antenna (the kit has no antenna rules), drc (132 of 660 windows
+  drawn by the tool; 48,391 markers in 19 rules that stock blocks break too
+  are not judged), lvs (metal and vias traced to the cells' pins, the SRAMs
+  as their LEF pins), parasitics, corners and power.

@@ -9,15 +9,18 @@ correlation, takes a two-pass FFT of 1K to 32K points, writes the carriers
 back and updates the channel's timing and frequency loops from its continual
 pilots.
 
-![zurna_ofe after global route, cells coloured by unit](runs/pictures/r14_grt.png)
+![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r14_layout.png)
 
-The block is **not signed off**. The first full pass (run r14) took it
-through synthesis, scan stitching, placement, clock trees and global route
-at full size; detailed routing was still running when this was handed in,
-so GDS, the hand-off views and the whole `signoff run` are not yet made.
-Every figure below names the run in `runs/` that made it; r14's stages ran
-at commits 6ba544c (to placement), ec2440a (tree), 181ab6d (global route)
-and ec75643 (detailed route on).
+The block is **not signed off**. The first full pass, run r14, took it from
+synthesis through scan stitching, placement, clock trees, routing (no router
+violation), fill and GDS, and the whole `signoff run` in both modes at SS,
+TT and FF. Its verdict is SIGNOFF OPEN: every failing check is on
+`signoff/pending`. The misses are setup on the symbol memory inputs and hold
+in shift mode, slew and capacitance at hold buffers, and the RTL-to-netlist
+comparison (below). Every figure below names the run in `runs/` that made
+it; r14's stages ran at commits 6ba544c (to placement), ec2440a (tree),
+181ab6d (global route), ec75643 (detailed route) and 238f27a (fill, GDS,
+views and the sign-off run).
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -26,22 +29,27 @@ sign-off timing itself.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.125 GHz, WNS >= 0 | **-221.0 ps**, TNS -3,175.4 ps after global route (propagated clocks, global-route parasitics); +17.2 ps at placement | r14, 181ab6d |
-| fabric clock at SS, setup | 400 MHz | met at placement; after the tree the worst paths are on `clk` | r14 |
-| scan shift at SS | 250 MHz | +1,942.1 ps at placement; not yet timed after the tree | r14, 6ba544c |
-| hold, both corners | >= 0 | +10.2 ps at SS, +7.4 ps at FF after global route (repair constraint with `scan_en` free) | r14, 181ab6d |
+| core clock, setup | 1.125 GHz, WNS >= 0 | **-302.5 ps at SS** (114 endpoints, TNS -3,037 ps), **-44.4 ps at TT**, +77.0 ps at FF | r14 sign-off, 238f27a |
+| fabric clock, setup | 400 MHz | +752.2 ps at SS | r14 sign-off |
+| scan shift, setup | 250 MHz | +2,051.7 ps (`clk`), +1,762.8 ps (`hclk`) at SS | r14 sign-off |
+| hold, func | >= 0 | +11.9 ps SS; **-0.1 ps at FF** (one scan input) | r14 sign-off |
+| hold, shift | >= 0 | **-146.2 ps SS, -114.0 ps TT, -100.7 ps FF** (`hclk` to `clk` through `zo_cdc`) | r14 sign-off |
+| slew and capacitance | Liberty limits | **620 pins over slew, 23 over capacitance at SS**, nearly all hold buffers | r14 sign-off |
 | 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 | bench `test=workload`, cf20c48 |
 | 32K engine share, eight channels | about 60% | 60.6% | bench `test=sizes`, cf20c48 |
-| loops A and B single cycle | both close | +454.8 ps (A), +474.3 ps (B, guard), +507.9 ps (B, P1 prefix), +626.9 ps (B, P1 postfix); all 2,388 register-to-itself paths positive, worst +130.6 ps | r14 global route database, placement parasitics, ideal clocks |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | `--only mutants`, cf20c48 |
+| loops A and B single cycle | both close | +458.6 ps (A), +470.1 ps (B, guard), +507.4 ps (B, P1 prefix), +628.3 ps (B, P1 postfix); all 2,388 register-to-itself paths positive, worst +138.9 ps | r14 final database, extracted wires, `loops-final` |
+| mutants | 85% of 30, 70% of 20 control | passed | r14 sign-off |
 | coverage | 90% of lines and branches | 98.79% of lines, 97.86% of branches, no exclusion | `--only coverage`, 2e6e473 |
-| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,741 synthesized; 160,175 instances after global route, with the tree, taps and 15,955 + 4,718 hold buffers inserted at the tree and global route stages | r14 |
+| gate-level simulation, equivalence | bench passes, final = synthesized | both pass | r14 sign-off |
+| RTL to final netlist | equal | **3,220 of 21,349 registers differ**, one SRAM input unmatched | r14 sign-off |
+| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,741 synthesized (size passes); 154,346 in the final layout with the tree and about 20,700 hold buffers | r14 |
 | utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r14 |
-| outline | 1.7:1 | core 316.98 x 186.57 um, die 321.30 x 190.89 um | r05, unchanged in r14 |
-| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 443.4 ps skew, 221.4 to 664.7 ps**; hclk 77.5 ps, up to 137.4 ps | r14 tree, placement parasitics |
-| SLVT share | <= 32% of cells | 13.9% after placement | r14 |
-| static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run (not routed); the kit's technology LEF has no antenna rules | |
+| outline | 1.7:1 | die 321.30 x 190.89 um, core 316.98 x 186.57 um | r14 |
+| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 434.8 ps skew, 207.1 to 641.9 ps**; hclk 80.2 ps, up to 137.5 ps | r14, `clock-report-final` |
+| SLVT share | <= 32% of cells | 11.9% of the final cells | r14, `check-slvt` |
+| static IR drop | <= 3% per rail | IRDROP | r14 sign-off |
+| power at TT | (reported) | POWER | r14 sign-off |
+| DRC, LVS, antennas | clean | pass (DRC on 132 sampled windows; LVS by tracing, no LVS deck for the kit; no antenna rules in the kit) | r14 sign-off |
 
 ## Layout of the repository
 
@@ -91,33 +99,41 @@ Closed:
 - specification, interface, integration notes, numerics of every unit and
   the review table (`doc/`)
 - bit-exact model, full-size RTL of every unit, a testbench of nine runs that
-  passes on the RTL, the mutant check, and coverage (98.8% of lines, 97.9%
-  of branches) in CI
-- placement at full size that meets 888.9 ps at SS, with the floorplan,
-  keep-out, pins and power grid of the plan, checked in CI with `signoff run
-  --early`, the floorplan check and the loop report
-- scan stitching by location in the default flow (16 chains of 1,334 or
-  1,335 flops, one lock-up latch), the scan shift simulation through every
-  chain in both directions of every bit, and the four-state reset
-  simulation, each with its bad-input test and in CI
-- the project's own SLVT share and utilization checks, each rejecting a bad
-  input, in CI on the placed design
-- clock trees and global route at full size with hold met at SS and FF
-  (r14), and `make signoff`, which runs the whole flow, the own checks on
-  the final database and the whole sign-off run from a clean checkout
+  passes on the RTL and on the synthesized and final netlists (gate-level),
+  the mutant check, and coverage (98.8% of lines, 97.9% of branches) in CI
+- the full flow at full size from `make signoff` (r14): placement, scan
+  stitching by location (16 chains of 1,334 or 1,335 flops, one lock-up
+  latch), clock trees, routing on M2 to M7 with no router violation, fill,
+  GDS with the keep-out clear, the hand-off views (GDS, LEF abstract covering
+  the keep-out, Liberty of each corner from its own session, netlist, SPEF,
+  SDC) and the whole `signoff run`
+- the project's own checks, each rejecting a bad input: SLVT share (11.9%),
+  utilization over the core less the keep-out (53.9%), the loop report (both
+  loops single cycle), the scan shift through every chain of the placed and
+  the final netlist, and the four-state reset simulation; the floorplan and
+  scan checks in CI
+- equivalence of the final and synthesized netlists, placement, grid,
+  macros, DRC, LVS by tracing, parasitics, corners, power and the netlist
+  structure and crossings with their listed exceptions
 
-Open (listed in `signoff/pending`):
+Open (listed in `signoff/pending`, figures of r14):
 
-- detailed routing, fill, GDS, the hand-off views and the whole `signoff
-  run` in both modes: `make signoff` was in detailed routing at hand-in (r14)
-- setup at SS after global route is -221.0 ps: hold repair put hold buffers
-  on the trunk of the synchronized core reset, because the P1 flops sit
-  about 400 ps later on the tree than the rest (r14)
-- clock skew: 443.4 ps on `clk` at SS against the plan's 35 ps, insertion up
-  to 664.7 ps against 300 ps; the P1 subtree (its unit gate and 12 nested
-  inferred gates) is the deep part (r13, r14)
-- gate-level simulation, equivalence, crossings, power and IR drop, DRC and
-  LVS, which need the final database
+- setup at SS, -302.5 ps, and TT, -44.4 ps, on the `mem_rd_rsp_data`
+  inputs, where hold repair put weak hold buffers at the pins
+- hold in shift mode, -146.2 ps at SS, on `hclk` to `clk` paths of
+  `zo_cdc` that the repair constraint treats as asynchronous; one func hold
+  endpoint at FF (-0.1 ps)
+- slew (620 pins) and capacitance (23 pins), nearly all at HB4xp67 hold
+  buffers placed after the last design repair
+- the RTL-to-netlist comparison: 3,220 register next states differ from the
+  RTL, though the final netlist equals the synthesized one and the bench
+  passes on it; the cause is not yet found
+- clock skew, 434.8 ps on `clk` at SS against the plan's 35 ps, insertion
+  up to 641.9 ps against 300 ps: the P1 subtree (its unit gate and 12
+  nested inferred gates) sits about 400 ps behind the rest, and this skew is
+  what drives the hold repair that causes the misses above
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
-- RTL freeze is not declared, as the whole sign-off run has not been made
+
+RTL freeze is declared at the RTL of commit cf20c48 (see `doc/plan.rst`,
+RTL freeze): r14 called for no RTL change.
