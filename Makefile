@@ -57,10 +57,12 @@ check-loops-bad: build/flow/3_place.odb flow/scripts/loop_report.tcl
 	fi
 
 # continuous integration, through global placement
-# The SLVT share is taken on the placed cells here, as the flow ends there.
-ci: SLVT_DB = build/flow/3_place.odb
+# The SLVT share is taken on the placed cells here, as the flow ends there;
+# it runs in a sub-make, because a prerequisite list does not see a
+# target-specific SLVT_DB and would ask for the final database.
 ci: vectors-check unit reset-x reset-x-bad ci-function flow-place early loops check-floorplan-bad check-loops-bad \
-  scan-shift scan-shift-bad check-slvt check-slvt-bad check-utilization check-utilization-bad
+  scan-shift scan-shift-bad check-utilization check-utilization-bad
+	$(MAKE) check-slvt check-slvt-bad SLVT_DB=build/flow/3_place.odb
 	@echo "ci: done"
 
 # Own checks on the final database, with the extracted parasitics of the
