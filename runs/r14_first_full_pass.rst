@@ -222,6 +222,9 @@ delay paths of ``zo_cdc`` have +280.9 ps at SS.
   products of ``zo_fft_cmul``). The final netlist equals the synthesized one
   (equiv passes) and the bench passes on both (gatesim), so the differences
   arise between the RTL and synthesis; their cause is not yet found.
+* clocks: the registers at the ports lie up to 114.0 ps from the mean clock
+  arrival at SS (44.4 ps allowed; 115 of 729), and 206 clock pins have more
+  than 60 ps of slew at TT (worst 85.9 ps in the P1 subtree).
 * structure (the scan lock-up latch, ``ahb_htrans[0]`` and ``desc_data[11]``
   unread) and crossings (3,820 crossings with no entry) failed only for want
   of entries. With the entries of 4803163, ``signoff run --only
@@ -232,4 +235,5 @@ delay paths of ``zo_cdc`` have +280.9 ps at SS.
   macros, antenna (the kit has no antenna rules), drc (132 of 660 windows
   drawn by the tool; 48,391 markers in 19 rules that stock blocks break too
   are not judged), lvs (metal and vias traced to the cells' pins, the SRAMs
-  as their LEF pins), parasitics, corners and power.
+  as their LEF pins), parasitics, corners, power, exceptions, constrained
+  and sdc.

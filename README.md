@@ -46,6 +46,7 @@ sign-off timing itself.
 | utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r14 |
 | outline | 1.7:1 | die 321.30 x 190.89 um, core 316.98 x 186.57 um | r14 |
 | clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 434.8 ps skew, 207.1 to 641.9 ps**; hclk 80.2 ps, up to 137.5 ps | r14, `clock-report-final` |
+| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | **114.0 ps at SS** (115 of 729 port registers), **85.9 ps slew at TT** (206 pins) | r14 sign-off |
 | SLVT share | <= 32% of cells | 11.9% of the final cells | r14, `check-slvt` |
 | static IR drop | <= 3% per rail | IRDROP | r14 sign-off |
 | power at TT | (reported) | POWER | r14 sign-off |
