@@ -182,8 +182,12 @@ Whole sign-off run
 1.6d) on the final database and GDS above, in the scratch worktree, so the
 lock check had no ``../shared/lock`` there and was not applied (N/A); it
 passes in CI and in the ``--only`` run below. The run was started by hand as
-soon as the GDS existed, beside the views and own checks, and took about an
-hour. Timing is the sign-off's own, in both modes at SS, TT and FF with its
+soon as the GDS existed, beside the views and own checks, and ran for over
+an hour and a half; its routing check and its verdict line had not been
+printed when this record was written, so they are not given here. Under the
+pending list of that time, every check that passed failed on its stale
+pending row ("nothing fails under the pending row: remove the row"); the
+list now holds only the checks that failed. Timing is the sign-off's own, in both modes at SS, TT and FF with its
 own extraction; worst slack of each clock group, in ps, from its reports:
 
 =====  ======  =========  =========  ========  ========
@@ -222,6 +226,9 @@ delay paths of ``zo_cdc`` have +280.9 ps at SS.
   products of ``zo_fft_cmul``). The final netlist equals the synthesized one
   (equiv passes) and the bench passes on both (gatesim), so the differences
   arise between the RTL and synthesis; their cause is not yet found.
+* Power and IR: 49.8 mW at TT with 3 mW for each SRAM, static IR drop
+  1.69% on VDD (11.8 mV) and 1.55% on VSS (10.8 mV), read from the IR
+  analysis logs of the run; the grid is connected on both nets.
 * clocks: the registers at the ports lie up to 114.0 ps from the mean clock
   arrival at SS (44.4 ps allowed; 115 of 729), and 206 clock pins have more
   than 60 ps of slew at TT (worst 85.9 ps in the P1 subtree).

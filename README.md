@@ -14,8 +14,10 @@ pilots.
 The block is **not signed off**. The first full pass, run r14, took it from
 synthesis through scan stitching, placement, clock trees, routing (no router
 violation), fill and GDS, and the whole `signoff run` in both modes at SS,
-TT and FF. Its verdict is SIGNOFF OPEN: every failing check is on
-`signoff/pending`. The misses are setup on the symbol memory inputs and hold
+TT and FF. That run held the older pending list, whose rows for checks
+that now pass count as faults, so its verdict is not OPEN; the list now
+holds exactly the checks that r14 failed, and the routing and record checks
+had not reported when this was handed in. The misses are setup on the symbol memory inputs and hold
 in shift mode, slew and capacitance at hold buffers, and the RTL-to-netlist
 comparison (below). Every figure below names the run in `runs/` that made
 it; r14's stages ran at commits 6ba544c (to placement), ec2440a (tree),
@@ -48,8 +50,8 @@ sign-off timing itself.
 | clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 434.8 ps skew, 207.1 to 641.9 ps**; hclk 80.2 ps, up to 137.5 ps | r14, `clock-report-final` |
 | port register skew, clock slew | sign-off: 44.4 ps, 60 ps | **114.0 ps at SS** (115 of 729 port registers), **85.9 ps slew at TT** (206 pins) | r14 sign-off |
 | SLVT share | <= 32% of cells | 11.9% of the final cells | r14, `check-slvt` |
-| static IR drop | <= 3% per rail | IRDROP | r14 sign-off |
-| power at TT | (reported) | POWER | r14 sign-off |
+| static IR drop | <= 3% per rail | 1.69% on VDD (11.8 mV), 1.55% on VSS (10.8 mV), read from the sign-off run's IR logs | r14 sign-off |
+| power at TT | (reported) | 49.8 mW, with 3 mW for each SRAM (the IR analysis's total); the power check passed | r14 sign-off |
 | DRC, LVS, antennas | clean | pass (DRC on 132 sampled windows; LVS by tracing, no LVS deck for the kit; no antenna rules in the kit) | r14 sign-off |
 
 ## Layout of the repository
