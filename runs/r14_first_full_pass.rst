@@ -180,7 +180,7 @@ Whole sign-off run
 
 ``signoff run signoff/zurna_ofe.toml --out build/signoff/full`` (signoff
 1.6d) on the final database and GDS above, in the scratch worktree, so the
-lock check had no ``../shared/lock`` there and was not applied (N/A); it
+lock check found no locked files beside that folder and was not applied (N/A); it
 passes in CI and in the ``--only`` run below. The run was started by hand as
 soon as the GDS existed, beside the views and own checks, and ran for over
 an hour and a half; its routing check and its verdict line had not been
