@@ -183,7 +183,8 @@ Whole sign-off run
 lock check found no locked files beside that folder and was not applied (N/A); it
 passes in CI and in the ``--only`` run below. The run was started by hand as
 soon as the GDS existed, beside the views and own checks, and ran for over
-an hour and a half; its routing check and its verdict line had not been
+an hour and a half; its IR, routing and record checks (the routing check
+was still checking tiles) and its verdict line had not been
 printed when this record was written, so they are not given here. Under the
 pending list of that time, every check that passed failed on its stale
 pending row ("nothing fails under the pending row: remove the row"); the

@@ -16,8 +16,9 @@ synthesis through scan stitching, placement, clock trees, routing (no router
 violation), fill and GDS, and the whole `signoff run` in both modes at SS,
 TT and FF. That run held the older pending list, whose rows for checks
 that now pass count as faults, so its verdict is not OPEN; the list now
-holds exactly the checks that r14 failed, and the routing and record checks
-had not reported when this was handed in. The misses are setup on the symbol memory inputs and hold
+holds exactly the checks that r14 failed. Its IR, routing and record checks
+had not printed their lines when this was handed in (the IR figures below
+are read from the IR analysis logs of the run). The misses are setup on the symbol memory inputs and hold
 in shift mode, slew and capacitance at hold buffers, and the RTL-to-netlist
 comparison (below). Every figure below names the run in `runs/` that made
 it; r14's stages ran at commits 6ba544c (to placement), ec2440a (tree),
