@@ -12,18 +12,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_w [expr {double([$site getWidth]) / $dbu}]
 set row_h [expr {double([$site getHeight]) / $dbu}]
 
-# Size the core from the synthesized area
-# The keep-out takes 2/15 of the core, and the target utilization is counted
-# over the rest.
+# Set the frozen core
+# The outline was sized at RTL freeze, so that the synthesized cells and
+# SRAMs filled 54% of the core less the keep-out, with a width 1.7 times the
+# height. It stays fixed since then, whatever a new synthesis gives.
 lassign [synth_areas] std_area macro_area
+set core_w 316.98
+set core_h 186.57
 set target 0.54
-set aspect 1.7
-set free_fraction [expr {1.0 - 2.0 / 15.0}]
-set core_area [expr {($std_area + $macro_area) / ($target * $free_fraction)}]
-set core_h [expr {sqrt($core_area / $aspect)}]
-set core_w [expr {$aspect * $core_h}]
-set core_h [expr {ceil($core_h / $row_h) * $row_h}]
-set core_w [expr {ceil($core_w / $site_w) * $site_w}]
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $std_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um" $core_w $core_h]
 
