@@ -22,22 +22,28 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
+# Hoist and clone the clock gates, and buffer their enables
+source flow/scripts/clock_gates.tcl
+estimate_parasitics -placement
+repair_design -verbose
+
 # Build the trees
 # Every clock buffer is an LVT BUFx12f, the flavour of the flops. The tree gets
 # no non-default rule, because repair_timing after it can stop at ODB-0445
 # with one. Dummy loads stay out, because the builder finds no master for its
-# dummy inverter in this database (CTS-0118). The clock gates are not
-# balanced by insertion delay: the builder did that with chains of delay
-# buffers ahead of the register tree, which put every flop near 720 ps.
+# dummy inverter in this database (CTS-0118). Trees are built on the root
+# nets alone, so each clone gate drives its flops directly. The builder's
+# own balancing of gates is off, since it put chains of delay buffers ahead
+# of the register tree and every flop near 720 ps (r13). The balancing step
+# below aligns gated and ungated flops instead.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -clk_nets {clk hclk} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 puts "cts: trees built"
 
-# Find the leaf nets below a clock net that clock flops
-# CTS adds only buffers, so the walk passes buffers. A leaf that feeds only
-# clock gates belongs to the gate tree and is skipped.
+# Find the leaf nets below a clock net that clock flops or clock gates
+# CTS adds only buffers, so the walk passes buffers.
 proc leaf_nets {net} {
   set leaves {}
   set clocks_flops 0
@@ -51,7 +57,7 @@ proc leaf_nets {net} {
           set leaves [concat $leaves [leaf_nets [$output getNet]]]
         }
       }
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
+    } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
       set clocks_flops 1
     }
   }
@@ -97,6 +103,9 @@ foreach {iterm net} $sram_clocks {
     [expr {$best_distance / $um}]]
 }
 
+# Balance the gated and ungated groups
+source flow/scripts/clock_balance.tcl
+
 # Legalize the clock buffers
 detailed_placement
 
@@ -121,9 +130,17 @@ puts "cts: setup repair done"
 
 # Repair hold at both corners, shift paths included
 # Hold keeps 10 ps in hand for the difference between these estimates and
-# the extracted wires.
+# the extracted wires. The kit's hold buffers are allowed here, as at global
+# route. The shift mode comes second, because only there do hclk and clk
+# share one tester clock, so the paths from the hclk half of u_cdc into
+# u_regs get a hold check.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 10 -verbose
+read_sdc flow/constraints/shift.sdc
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $hold_cells
 puts "cts: hold repair done"
 
 # Legalize

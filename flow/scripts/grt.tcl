@@ -52,14 +52,21 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
 # Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
 # flow's list of cells to avoid leaves out with every xp cell. With BUFx2
-# alone it stopped at -273.7 ps (RSZ-0064), because the P1 flops sit about
-# 400 ps later on the tree than the flops that feed their scan and data
-# inputs. On the cts database with these cells allowed, it reached +10 ps
-# at both corners with 4,003 HB4xp67 (r14).
+# alone it stopped at -273.7 ps (RSZ-0064) on the unbalanced tree of r14.
 read_sdc flow/constraints/flow.sdc
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
+read_sdc flow/constraints/shift.sdc
+repair_timing -hold -hold_margin 10 -verbose
+
+# Repair slew and capacitance again, then what that costs hold
+# A hold buffer put on a pin ahead of a long wire broke the slew limit in
+# r14 (620 pins at SS), since the design repair ran before hold repair.
+read_sdc flow/constraints/func.sdc
+repair_design -verbose
+read_sdc flow/constraints/flow.sdc
+repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $hold_cells
 read_sdc flow/constraints/func.sdc
 global_route -start_incremental
