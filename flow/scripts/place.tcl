@@ -26,6 +26,23 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
 
+# Keep the input port buffers
+# Every digital port must meet a buffer, so no later repair may remove one.
+# Output buffers stay free for sizing against their port loads.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "place: $kept input port buffers kept from repair"
+
 # Repair at both corners
 estimate_parasitics -placement
 repair_design

@@ -190,7 +190,38 @@ proc scan_stitch {} {
   set orders {}
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $chains $index] head body
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+    # Take scan_in through a port buffer
+    # Every digital port meets a buffer first. buffer_ports ran before the
+    # chains existed, when scan_in had no load, so the buffer is added here,
+    # at the port.
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $port connect $port_net
+    }
+    # A buffer that buffer_ports put there is used as it is.
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm Y] connect $net
+      }
+      puts "scan_stitch: scan_in\[$index\] keeps its port buffer [$buffer getName]"
+    } elseif {[llength $loads] == 0} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+      set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      error "scan_stitch: scan_in\[$index\] already has [llength $loads] loads before stitching"
+    }
+    set port_box [$port getBBox]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
     foreach item $head {
       set inst [lindex $item 0]
       scan_connect_si $inst $net
