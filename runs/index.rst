@@ -29,6 +29,9 @@ r13   r05 data-    clock tree    -94.2     -3,900      -216.5 n/a       n/a    n
 r14   6ba544c to   routed,       -302.5    -3,037      -146.2 0         0      19,582       :doc:`r14_first_full_pass`
       238f27a      sign-off                            (shift
                    (SS, signoff)                       SS)                  (placed)
+r15   a7f83ee to   routed,       +8.9      0           -284.7 0         0      19,594       :doc:`r15_balanced_tree`
+      286b264      sign-off                            (shift
+                   (SS, signoff)                       SS)                  (placed)
 ====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
 
 .. toctree::
@@ -44,3 +47,4 @@ r14   6ba544c to   routed,       -302.5    -3,037      -146.2 0         0      1
    r12_global_route
    r13_clock_tree_options
    r14_first_full_pass
+   r15_balanced_tree

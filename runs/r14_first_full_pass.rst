@@ -245,3 +245,39 @@ delay paths of ``zo_cdc`` have +280.9 ps at SS.
   are not judged), lvs (metal and vias traced to the cells' pins, the SRAMs
   as their LEF pins), parasitics, corners, power, exceptions, constrained
   and sdc.
+
+Whole sign-off run with the record
+----------------------------------
+
+``signoff run signoff/zurna_ofe.toml --record`` (signoff 1.6d) on the same
+final database and GDS, from a worktree of the machine that ran r14, whose
+commit did not land (the entries of 4803163 and the pending list of the
+r14 record), with the lock files beside it,
+in 111 minutes. It wrote ``runs/signoff.csv`` (15 figures). Verdict::
+
+  SIGNOFF OPEN zurna_ofe (not signed off): 24 passed; open: rtl, slack,
+  clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+The four open checks failed with the figures of the first run above, each
+under its pending row. Every other check passed, lock (2 of 2) and
+structure and crossings (7 of 7 each) among them. The figures of checks that
+the first run had not reported:
+
+* ir: static drop 1.69% on VDD (11.8 mV at ``u_fft/u_twiddle``) and 1.55%
+  on VSS (10.8 mV), within 3%, fed at the 40 pin shapes of each net on M9.
+* routing: 0 opens of 155,651 signal nets, 0 shorts, 0 rule violations, no
+  net above M7, 833,189 um of wire and 1,532,053 vias.
+* drc: 0 violations on the tool's windows, 48,391 markers in the rules that
+  stock blocks break too, not judged.
+* antenna: N/A, the kit has no antenna rules.
+* power: 49.8 mW at TT (macros 25.3, clock 6.8, leakage 1.5).
+
+The rtl failure was traced afterwards to synthesis. Its memory passes turn
+unpacked register arrays and case tables into memories, widen them and drop
+constant bits, so flops such as ``u_p1.sample[0][16]`` hold another RTL
+register than their name says, and everything they feed cannot be paired.
+Synthesis now maps every memory to flops first (a7f83ee). ``signoff run
+--only rtl`` on the resynthesized netlist passed 7 of 7 (registers 21,475
+of 21,477 proved, the other two on random runs with no difference; macros
+984 of 984).
