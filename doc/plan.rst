@@ -125,6 +125,15 @@ The clock tree of ``clk`` enters at the middle of the east edge. SRAM clock
 pins hang on the register tree. The targets are skew within 35 ps and
 insertion delay within 300 ps at SS.
 
+Before the tree is built, every clock gate is moved onto its root clock and
+split into clones of at most 16 flops within 30 um, placed among their flops.
+A gate that sat behind another gate takes the AND of both enables (with the
+outer gate's test enable), which opens it in exactly the same cycles. The tree
+is then built on the two root nets alone, so a gated flop is one gate below a
+leaf and an ungated flop sits on a leaf. A balancing step delays the early
+groups with buffers, ahead of a gate's clock pin or ahead of a leaf's ungated
+flops, towards the 98th percentile of the group latencies at SS.
+
 Constraints and corners
 -----------------------
 
@@ -244,13 +253,13 @@ whole sign-off run in both modes) called for no RTL change: its misses lie in
 the clock tree, the hold repair and the timing that follows from them, and
 its netlist findings (the scan lock-up latch and two inputs that the
 interface leaves unread) are listed in ``signoff/zurna_ofe.toml`` with their
-reasons. Its RTL-to-netlist comparison is open: 3,220 register next states
-differ from the RTL while the final netlist equals the synthesized one and
-the bench passes on both; should its cause prove to lie in the RTL, the fix
-is such a change with that report as its reason. From here on an RTL change
+reasons. Its RTL-to-netlist comparison failed because the memory passes of
+synthesis widened register arrays and renamed their flops, which synthesis
+now avoids by mapping every memory to flops first. From here on an RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
 The outline that r14 laid out is the one to freeze: die 321.30 x 190.89 um
 (61,333 um2), core 316.98 x 186.57 um, keep-out 105.62 x 74.52 um in the
-south-west corner.
+south-west corner. ``flow/scripts/floorplan.tcl`` sets this core directly, so a new
+synthesis no longer moves the outline.
