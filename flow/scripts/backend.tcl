@@ -50,3 +50,33 @@ proc stage_done {stage start} {
   set block [ord::get_db_block]
   puts [format "%s: done in %.1f minutes, %d instances" $stage $minutes [llength [$block getInsts]]]
 }
+
+# Cells of the clock networks
+# Walks from the clock ports through buffers, inverters, delay cells and
+# clock gates, and stops at registers and SRAMs.
+proc clock_network_insts {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach port {clk hclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {!(([regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK"))} continue
+      if {[dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [dict values $found]
+}

@@ -3,15 +3,24 @@
 # After the tree, a flop behind a clock gate is one gate later than an
 # ungated flop on a leaf of the same depth, and gates and leaves at the far
 # ends of the tree lag the rest. Each group of sinks is delayed here towards
-# the latest groups of its clock at the slow corner: a gate by buffers ahead
-# of its clock pin, the ungated flops of a leaf net by buffers ahead of them,
-# an SRAM by buffers ahead of its own clock buffer.
+# the latest groups of its clock at the slow corner: a gate by cells ahead
+# of its clock pin, the ungated flops of a leaf net by a BUFx6f ahead of them
+# and cells ahead of that, an SRAM by cells ahead of its own clock buffer.
 # The builder ignores set_clock_latency on pins, so this is done with cells.
+#
+# The delay cells are the kit's hold buffers HB1xp67 to HB4xp67, which give
+# 21 to 55 ps into one clock pin at SS for 0.06 units of internal power each.
+# In r15 chains of BUFx2 (16 ps each, 0.15 units) and BUFx6f (19 ps, 0.43
+# units) took 6,778 cells and 19.5 mW, and their stacks gave the worst static
+# drop of the grid.
 
 set balance_rounds 3
 set balance_tolerance 6.0
-set gate_delay_cell BUFx2_ASAP7_75t_L
-set leaf_delay_cell BUFx6f_ASAP7_75t_L
+set leaf_driver_cell BUFx6f_ASAP7_75t_L
+set leaf_driver_delay 19.0
+# Delay of each cell into a light load at SS, in ps, longest first
+set delay_cells {HB4xp67_ASAP7_75t_L 55.0 HB3xp67_ASAP7_75t_L 43.0 HB2xp67_ASAP7_75t_L 31.0 HB1xp67_ASAP7_75t_L 21.0}
+set shortest_delay 21.0
 set block [ord::get_db_block]
 
 # Mean slow latency of each group, in ps
@@ -37,16 +46,17 @@ proc group_latencies {groups} {
   return $means
 }
 
-# Put a buffer ahead of some loads of a net
+# Put a cell ahead of some loads of a net
 # This edits the database directly, because insert_buffer updates the
 # parasitics of the whole clock network at each call, which took over 15
-# minutes for the first thousand cells.
-proc insert_delay {master_name loads name} {
+# minutes for the first thousand cells. The loads are database pins; the
+# output net is named apart from the cell, so that no net bears an
+# instance's name. The cell is kept from later repair.
+proc insert_delay {master_name iterms name} {
   global block
-  set iterms [lmap load $loads {sta::sta_to_db_pin $load}]
   set net [[lindex $iterms 0] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set buffered [odb::dbNet_create $block $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
   $buffered setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
@@ -57,6 +67,31 @@ proc insert_delay {master_name loads name} {
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
+# Cells for a delay, longest first
+# A cell is taken while what remains is at least its delay less a quarter of
+# the shortest one, so a group ends within about 5 ps of its aim.
+proc plan_delay {delay scale} {
+  global delay_cells shortest_delay
+  set plan {}
+  set slack [expr {0.25 * $shortest_delay * $scale}]
+  foreach {cell nominal} $delay_cells {
+    while {$delay >= $nominal * $scale - $slack} {
+      lappend plan $cell
+      set delay [expr {$delay - $nominal * $scale}]
+    }
+  }
+  return $plan
+}
+
+proc nominal_delay {cells} {
+  global delay_cells
+  set sum 0.0
+  foreach cell $cells { set sum [expr {$sum + [dict get $delay_cells $cell]}] }
+  return $sum
 }
 
 # Group the sinks by clock gate and by leaf net
@@ -115,55 +150,78 @@ foreach clock [lsort -unique [lmap {key group} $groups {dict get $group clock}]]
 }
 
 # Delay the early groups
-# The first round puts one cell ahead of each early group and measures what
-# a cell adds. Later rounds put as many as the remaining gap needs.
+# The first round aims at 85% of each gap with the nominal delays, and
+# measures what the cells of each kind really add against those. Later
+# rounds close what remains with the measured scale.
 set added 0
-set step_gate 20.0
-set step_leaf 20.0
-set step_macro 20.0
+set scale_gate 1.0
+set scale_leaf 1.0
+set scale_macro 1.0
+set cell_counts {}
+dict for {key group} $groups {
+  if {[dict get $group kind] ne "leaf"} {
+    dict set groups $key handle [sta::sta_to_db_pin [dict get $group handle]]
+  }
+}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set inserted 0
   dict for {key group} $groups {
     if {![dict exists $means $key]} continue
+    set kind [dict get $group kind]
+    set scale [set scale_$kind]
     set deficit [expr {[dict get $targets [dict get $group clock]] - [dict get $means $key]}]
-    set step [set step_[dict get $group kind]]
-    if {$deficit < max($balance_tolerance, 0.5 * $step)} continue
+    if {$deficit < max($balance_tolerance, 0.75 * $shortest_delay * $scale)} continue
+    set aim [expr {$round == 1 ? 0.85 * $deficit : $deficit}]
 
-    if {[dict get $group kind] ne "leaf"} {
-      set loads [list [dict get $group handle]]
-      set cell $gate_delay_cell
-    } else {
-      set loads [dict get $group sinks]
-      set cell $leaf_delay_cell
-    }
-    set cells [expr {$round == 1 ? 1 : max(1, int($deficit / $step + 0.5))}]
-    for {set index 0} {$index < $cells} {incr index} {
+    # A leaf's flops get one strong cell of their own first
+    set planned 0.0
+    set cells {}
+    if {$kind eq "leaf" && [dict get $group handle] eq ""} {
       incr added
-      insert_delay $cell $loads clock_delay_$added
+      set driver [insert_delay $leaf_driver_cell [lmap sink [dict get $group sinks] {sta::sta_to_db_pin $sink}] \
+        clock_delay_$added]
+      dict set groups $key handle [$driver findITerm A]
+      dict incr cell_counts $leaf_driver_cell
+      set planned $leaf_driver_delay
+      set aim [expr {$aim - $leaf_driver_delay * $scale}]
+      lappend cells $leaf_driver_cell
     }
+    foreach cell [plan_delay $aim $scale] {
+      incr added
+      insert_delay $cell [list [dict get $group handle]] clock_delay_$added
+      dict incr cell_counts $cell
+      set planned [expr {$planned + [dict get $delay_cells $cell]}]
+      lappend cells $cell
+    }
+    if {[llength $cells] == 0} continue
     dict set groups $key before [dict get $means $key]
-    dict set groups $key cells $cells
+    dict set groups $key planned $planned
+    dict set groups $key cells [concat [expr {[dict exists $group cells] ? [dict get $group cells] : {}}] $cells]
     incr inserted
   }
   puts "clock_balance: round $round, $inserted groups delayed"
   if {$inserted == 0} break
   estimate_parasitics -placement
 
-  # Learn the delay of one cell of each kind from this round
+  # Learn what the nominal delays are worth for each kind from this round
   set means [group_latencies $groups]
   foreach kind {gate leaf macro} {
-    set sum 0.0
-    set count 0
+    set sum_added 0.0
+    set sum_planned 0.0
     dict for {key group} $groups {
       if {[dict get $group kind] ne $kind || ![dict exists $group before] || ![dict exists $means $key]} continue
-      set sum [expr {$sum + [dict get $means $key] - [dict get $group before]}]
-      incr count [dict get $group cells]
+      set sum_added [expr {$sum_added + [dict get $means $key] - [dict get $group before]}]
+      set sum_planned [expr {$sum_planned + [dict get $group planned]}]
       dict unset groups $key before
+      dict unset groups $key planned
     }
-    if {$count > 0} { set step_$kind [expr {$sum / $count}] }
+    if {$sum_planned > 0} { set scale_$kind [expr {max(0.3, $sum_added / $sum_planned)}] }
   }
-  puts [format "clock_balance: a delay cell adds %.1f ps ahead of a gate, %.1f ps ahead of a leaf, %.1f ps ahead of an SRAM" \
-    $step_gate $step_leaf $step_macro]
+  puts [format "clock_balance: the cells give %.2f of their nominal delay ahead of a gate, %.2f at a leaf, %.2f ahead of an SRAM" \
+    $scale_gate $scale_leaf $scale_macro]
+}
+dict for {cell count} $cell_counts {
+  puts "clock_balance: $count $cell"
 }
 puts "clock_balance: $added delay cells in all"
 

@@ -98,7 +98,7 @@ foreach {iterm net} $sram_clocks {
   set pin [get_pins [string map {\\ ""} $name]/clk]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [string map {\\ ""} [$best getName]]] \
     -load_pins $pin -location [list [expr {$x / $um - 3.0}] [expr {$y / $um}]] \
-    -buffer_name [string map {/ _} ${name}]_clock -net_name [string map {/ _} ${name}]_clock
+    -buffer_name [string map {/ _} ${name}]_clock -net_name [string map {/ _} ${name}]_clock_net
   puts [format "cts: %s on %s through its own buffer, leaf driver %.1f um away" $name [$best getName] \
     [expr {$best_distance / $um}]]
 }
@@ -106,8 +106,14 @@ foreach {iterm net} $sram_clocks {
 # Balance the gated and ungated groups
 source flow/scripts/clock_balance.tcl
 
-# Legalize the clock buffers
+# Legalize the clock buffers, then hold them in place
+# In r15 the legalization after hold repair moved delay chains away from
+# their gates, and the groups behind them ended up to 130 ps late after
+# routing. Firm cells stay where this legalization put them.
 detailed_placement
+set clock_cells [clock_network_insts]
+foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+puts "cts: [llength $clock_cells] clock network cells held in place"
 
 # Read the constraints again with the tree in place
 # Clocks become propagated, and the port budgets move to the mean register
@@ -133,12 +139,15 @@ puts "cts: setup repair done"
 # the extracted wires. The kit's hold buffers are allowed here, as at global
 # route. The shift mode comes second, because only there do hclk and clk
 # share one tester clock, so the paths from the hclk half of u_cdc into
-# u_regs get a hold check.
+# u_regs get a hold check. scan_en is left free there: held high, it turns
+# off the data pin checks of the scan flops, which sign-off times (r15:
+# 271 endpoints at -284.7 ps that this repair did not see).
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc flow/constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
 puts "cts: hold repair done"

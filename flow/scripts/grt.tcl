@@ -41,7 +41,16 @@ estimate_parasitics -global_routing
 report_slack 5_1_grt_routed
 
 # Repair slew, capacitance and fanout on the routed wires
+# scan_en and scan_mode are free here: the constants of the modes would hide
+# their nets from the repair, and sign-off checks them (r15: 139 pins over
+# the slew limit at SS, at the scan enable pins of the cloned gates).
+proc read_repair_sdc {} {
+  read_sdc flow/constraints/flow.sdc
+  unset_case_analysis [get_ports scan_mode]
+}
+read_repair_sdc
 repair_design -verbose
+read_sdc flow/constraints/func.sdc
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/5_1_grt_congestion_design.rpt
@@ -58,15 +67,21 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc flow/constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 
 # Repair slew and capacitance again, then what that costs hold
 # A hold buffer put on a pin ahead of a long wire broke the slew limit in
 # r14 (620 pins at SS), since the design repair ran before hold repair.
-read_sdc flow/constraints/func.sdc
+# The last hold repair keeps 10 ps in hand: with 5, r15 ended at -11.5 ps on
+# the mem_rd_rsp_data inputs once the wires were extracted.
+read_repair_sdc
 repair_design -verbose
 read_sdc flow/constraints/flow.sdc
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+read_sdc flow/constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
 read_sdc flow/constraints/func.sdc
 global_route -start_incremental
