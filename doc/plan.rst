@@ -131,8 +131,11 @@ A gate that sat behind another gate takes the AND of both enables (with the
 outer gate's test enable), which opens it in exactly the same cycles. The tree
 is then built on the two root nets alone, so a gated flop is one gate below a
 leaf and an ungated flop sits on a leaf. A balancing step delays the early
-groups with buffers, ahead of a gate's clock pin or ahead of a leaf's ungated
-flops, towards the 98th percentile of the group latencies at SS.
+groups towards the latest group of flops at SS, with the kit's hold buffers
+(HB1xp67 to HB4xp67, 21 to 55 ps each) ahead of a gate's clock pin, ahead of
+an SRAM's own clock buffer, or ahead of a BUFx6f that takes a leaf's ungated
+flops. The cells of the clock network are then held in place, so that later
+legalization does not move them away from their loads.
 
 Constraints and corners
 -----------------------
@@ -238,8 +241,10 @@ at its middle, and the scan pins its south end.
 Power grid
 ----------
 
-The rails are on M1 and M2. Straps on M5 and M6 carry the current across the
-core, with a mesh on M7, M8 and M9 above them. M8 and M9 carry no signals and
+The rails are on M1 and M2. Straps on M5 (0.12 um, 5.4 um apart) and M6
+(0.288 um, 10.8 um apart) carry the current across the core, with a mesh on
+M7, M8 and M9 (21.6 um apart) above them. The M5 straps were 10.8 um apart
+until r15, whose packed clock delay cells drew a 3.12% drop at one place. M8 and M9 carry no signals and
 form the block's supply pins. Each SRAM gets a macro grid from M4 to M5. The
 static drop must stay within 3% of the supply on each rail, at the workload's
 power with 3 mW added for each macro.
