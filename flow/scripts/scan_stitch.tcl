@@ -203,7 +203,7 @@ proc scan_stitch {} {
     }
     # A buffer that buffer_ports put there is used as it is.
     set loads [$port_net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set buffer [[lindex $loads 0] getInst]
       set net [[$buffer findITerm Y] getNet]
       if {$net eq "NULL"} {
