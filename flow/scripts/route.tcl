@@ -36,3 +36,8 @@ if {![design_is_routed]} {
 
 write_db $flow_build/5_2_route.odb
 stage_done route $start
+
+# Repair on the routed wires
+# This runs in the routing session, because a detailed router started on a
+# saved routed database routes every net again.
+source flow/scripts/route_repair.tcl
