@@ -188,7 +188,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
     foreach cell [plan_delay $aim $scale] {
       incr added
-      insert_delay $cell [list [dict get $group handle]] clock_delay_$added
+      insert_delay $cell [list [dict get $groups $key handle]] clock_delay_$added
       dict incr cell_counts $cell
       set planned [expr {$planned + [dict get $delay_cells $cell]}]
       lappend cells $cell
