@@ -51,7 +51,7 @@ proc group_latencies {groups} {
 # parasitics of the whole clock network at each call, which took over 15
 # minutes for the first thousand cells. The loads are database pins; the
 # output net is named apart from the cell, so that no net bears an
-# instance's name. The cell is kept from later repair.
+# instance's name.
 proc insert_delay {master_name iterms name} {
   global block
   set net [[lindex $iterms 0] getNet]
@@ -67,7 +67,6 @@ proc insert_delay {master_name iterms name} {
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   return $buffer
 }
 
@@ -222,6 +221,13 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 dict for {cell count} $cell_counts {
   puts "clock_balance: $count $cell"
+}
+
+# Keep the delay cells from later repair
+# This comes after the last round, because a dont_touch cell cannot take a
+# new cell ahead of it.
+for {set index 1} {$index <= $added} {incr index} {
+  [$block findInst clock_delay_$index] setDoNotTouch 1
 }
 puts "clock_balance: $added delay cells in all"
 
