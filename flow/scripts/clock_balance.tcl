@@ -149,7 +149,7 @@ foreach clock [lsort -unique [lmap {key group} $groups {dict get $group clock}]]
 }
 
 # Delay the early groups
-# The first round aims at 85% of each gap with the nominal delays, and
+# The first round aims at 70% of each gap with the nominal delays, and
 # measures what the cells of each kind really add against those. Later
 # rounds close what remains with the measured scale.
 set added 0
@@ -170,7 +170,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set scale [set scale_$kind]
     set deficit [expr {[dict get $targets [dict get $group clock]] - [dict get $means $key]}]
     if {$deficit < max($balance_tolerance, 0.75 * $shortest_delay * $scale)} continue
-    set aim [expr {$round == 1 ? 0.85 * $deficit : $deficit}]
+    set aim [expr {$round == 1 ? 0.7 * $deficit : $deficit}]
 
     # A leaf's flops get one strong cell of their own first
     set planned 0.0
