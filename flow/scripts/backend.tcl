@@ -80,3 +80,18 @@ proc clock_network_insts {} {
   }
   return [dict values $found]
 }
+
+# Input port buffers, dont_touch or free
+# They are dont_touch so that no repair removes one, but hold repair must
+# insert its buffers after them, which a dont_touch load forbids (RSZ-3009).
+proc port_buffers_dont_touch {value} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch $value }
+    }
+  }
+}

@@ -144,12 +144,14 @@ puts "cts: setup repair done"
 # 271 endpoints at -284.7 ps that this repair did not see).
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+port_buffers_dont_touch 0
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc flow/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
+port_buffers_dont_touch 1
 puts "cts: hold repair done"
 
 # Legalize

@@ -65,6 +65,7 @@ repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
 read_sdc flow/constraints/flow.sdc
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+port_buffers_dont_touch 0
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc flow/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
@@ -83,6 +84,7 @@ read_sdc flow/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
+port_buffers_dont_touch 1
 read_sdc flow/constraints/func.sdc
 global_route -start_incremental
 detailed_placement

@@ -41,12 +41,14 @@ repair_design -verbose
 # wires that sign-off also times.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+port_buffers_dont_touch 0
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 4 -verbose
 read_sdc flow/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use $hold_cells
+port_buffers_dont_touch 1
 
 # Route what the repair changed
 set open_nets [nets_without_wires]
