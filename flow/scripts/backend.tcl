@@ -95,3 +95,18 @@ proc port_buffers_dont_touch {value} {
     }
   }
 }
+
+# Shift mode for hold repair
+# read_sdc adds to what the session holds, so the crossing exceptions of the
+# functional SDC read before stay and hide the hclk to clk paths, which the
+# shift mode times (r15: 271 endpoints at -284.7 ps that repair did not see).
+# scan_en is left free, since held high it turns off the data pin checks of
+# the scan flops, which sign-off times too.
+proc read_shift_repair_sdc {} {
+  read_sdc flow/constraints/shift.sdc
+  foreach {from to} {hclk clk clk hclk} {
+    unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  unset_case_analysis [get_ports scan_en]
+}

@@ -67,8 +67,7 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 unset_dont_use $hold_cells
 port_buffers_dont_touch 0
 repair_timing -hold -hold_margin 10 -verbose
-read_sdc flow/constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
+read_shift_repair_sdc
 repair_timing -hold -hold_margin 10 -verbose
 
 # Repair slew and capacitance again, then what that costs hold
@@ -80,8 +79,7 @@ read_repair_sdc
 repair_design -verbose
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 10 -verbose
-read_sdc flow/constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
+read_shift_repair_sdc
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
 port_buffers_dont_touch 1

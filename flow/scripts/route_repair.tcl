@@ -44,8 +44,7 @@ unset_dont_use $hold_cells
 port_buffers_dont_touch 0
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 4 -verbose
-read_sdc flow/constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
+read_shift_repair_sdc
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use $hold_cells
 port_buffers_dont_touch 1
