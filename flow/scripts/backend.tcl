@@ -110,3 +110,59 @@ proc read_shift_repair_sdc {} {
   }
   unset_case_analysis [get_ports scan_en]
 }
+
+# Mean slow latency of a clock over a sample of its register clock pins
+proc mean_latency {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set step [expr {max(1, [llength $pins] / 300)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set vertex [lindex [[lindex $pins $index] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $arrivals $clock slow]} {
+      set sum [expr {$sum + [dict get $arrivals $clock slow]}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? 1e12 * $sum / $count : 0.0}]
+}
+
+# Delay the hclk tree to the clk latency
+# In the shift mode both clock ports carry one tester clock, so a tree that
+# lies ahead of the other puts hold misses on every crossing path. HB4xp67
+# cells ahead of the hclk root, about 70 ps each at SS, close the gap.
+proc align_fabric_clock {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set clk_latency [mean_latency clk]
+  set hclk_latency [mean_latency hclk]
+  set count [expr {max(0, int(($clk_latency - $hclk_latency) / 70.0 + 0.5))}]
+  puts [format "align_fabric_clock: mean latency clk %.1f ps, hclk %.1f ps, %d cells ahead of the hclk tree" \
+    $clk_latency $hclk_latency $count]
+  set loads {}
+  foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set first 1
+  while {[$block findInst hclk_delay_$first] ne "NULL"} { incr first }
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set net [[lindex $loads 0] getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] hclk_delay_$index]
+    set delayed [odb::dbNet_create $block hclk_delay_${index}_net]
+    $delayed setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  }
+  return $count
+}

@@ -105,6 +105,8 @@ foreach {iterm net} $sram_clocks {
 
 # Balance the gated and ungated groups
 source flow/scripts/clock_balance.tcl
+estimate_parasitics -placement
+align_fabric_clock
 
 # Legalize the clock buffers, then hold them in place
 # In r15 the legalization after hold repair moved delay chains away from

@@ -2,8 +2,9 @@
 
 # Extract the routed wires
 # The extracted wires stay on the nets that repair leaves alone, and the nets
-# that it changes are estimated from incremental global routes. The second
-# detailed route then routes only the nets that have lost their wires.
+# that it changes are estimated from their placement. The incremental global
+# route takes the wires off the changed nets, and the second detailed route
+# routes only those.
 set eco_start [clock seconds]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -36,18 +37,21 @@ report_slack 5_2_route_extracted
 read_sdc flow/constraints/flow.sdc
 unset_case_analysis [get_ports scan_mode]
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-est::set_parasitics_src global_routing
+# Estimate the changed nets from placement
+# With global routes as the source, repair_design stopped at RSZ-0074 on a
+# routed net in r16.
+est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -verbose
 
-# Align hclk with clk
-# In the shift mode both ports carry one tester clock, and the clk tree lies
-# about 300 ps after the hclk tree. Hold repair in that mode put buffers on
-# the zo_cdc crossing paths, which the functional mode bounds to one clk
-# period (r16 at global route: -635.6 ps). Those buffers go, and cells ahead
-# of the hclk tree take it to the clk latency instead.
-# A failing path can run through buffers that the worst path of its
-# endpoint does not, so the search runs until no failing path has one.
+# Take hold buffers off failing crossing paths
+# Hold repair in the shift mode put buffers on the zo_cdc crossing paths
+# while the hclk tree lay 300 ps ahead of the clk tree, and the functional
+# mode bounds those paths to one clk period (r16 at global route: -635.6 ps).
+# They go, and the hclk tree is delayed to the clk latency if the tree stage
+# has not done so. A failing path can run through buffers that the worst
+# path of its endpoint does not, so the search runs until no failing path
+# has one.
 read_sdc flow/constraints/func.sdc
 for {set pass 1} {$pass <= 8} {incr pass} {
   set crossing_buffers {}
@@ -65,50 +69,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   remove_buffers {*}[dict values $crossing_buffers]
 }
 
-# Mean slow latency of a clock over a sample of its register clock pins
-proc mean_latency {clock} {
-  set pins [all_registers -clock $clock -clock_pins]
-  set step [expr {max(1, [llength $pins] / 300)}]
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set vertex [lindex [[lindex $pins $index] vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    if {$edge eq ""} continue
-    set arrivals [::clock_arrival::at_vertex $vertex $edge]
-    if {[dict exists $arrivals $clock slow]} {
-      set sum [expr {$sum + [dict get $arrivals $clock slow]}]
-      incr count
-    }
-  }
-  return [expr {$count > 0 ? 1e12 * $sum / $count : 0.0}]
-}
-sta::worst_slack_cmd max
-set clk_latency [mean_latency clk]
-set hclk_latency [mean_latency hclk]
-set hclk_cells [expr {int(($clk_latency - $hclk_latency) / 70.0 + 0.5)}]
-puts [format "eco: mean latency clk %.1f ps, hclk %.1f ps, %d cells ahead of the hclk tree" \
-  $clk_latency $hclk_latency $hclk_cells]
-set hclk_net [[$block findBTerm hclk] getNet]
-set hclk_loads {}
-foreach iterm [$hclk_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend hclk_loads $iterm }
-}
-for {set index 1} {$index <= $hclk_cells} {incr index} {
-  set net [[lindex $hclk_loads 0] getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] hclk_delay_$index]
-  set delayed [odb::dbNet_create $block hclk_delay_${index}_net]
-  $delayed setSigType CLOCK
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $delayed
-  foreach iterm $hclk_loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  lassign [[[lindex $hclk_loads 0] getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
+align_fabric_clock
 
 # Repair hold in the repair constraint, then in the shift mode
 # The margin is smaller than at global route, since these are the extracted
