@@ -134,8 +134,11 @@ leaf and an ungated flop sits on a leaf. A balancing step delays the early
 groups towards the latest group of flops at SS, with the kit's hold buffers
 (HB1xp67 to HB4xp67, 21 to 55 ps each) ahead of a gate's clock pin, ahead of
 an SRAM's own clock buffer, or ahead of a BUFx6f that takes a leaf's ungated
-flops. The cells of the clock network are then held in place, so that later
-legalization does not move them away from their loads.
+flops. The ``hclk`` tree is delayed by cells ahead of its root to the mean
+``clk`` latency, because the shift mode clocks both ports from one tester
+clock and times every crossing path for hold. The cells of the clock network
+are then held in place, so that later legalization does not move them away
+from their loads.
 
 Constraints and corners
 -----------------------
