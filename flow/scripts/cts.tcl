@@ -158,7 +158,7 @@ puts "cts: hold repair done"
 # Legalize
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 read_sdc flow/constraints/func.sdc
 estimate_parasitics -placement
 report_slack 4_cts

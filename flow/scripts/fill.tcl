@@ -13,7 +13,7 @@ set results $flow_build/results
 # SLVT cells needs an SLVT filler to continue their implant.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
-global_connect
+connect_supplies
 
 # Give every net that bears an instance's name a name of its own
 # A Verilog scope cannot hold a wire and an instance of one name, and the

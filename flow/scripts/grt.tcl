@@ -100,7 +100,7 @@ if {$antenna_nets > 0} {
 puts "grt: $antenna_nets nets break an antenna rule"
 
 # Report
-global_connect
+connect_supplies
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack 5_1_grt

@@ -126,3 +126,20 @@ proc synth_areas {} {
   }
   return [list [expr {$total - $macro}] $macro]
 }
+
+# Tie the supply pins of every cell, dont_touch cells too
+# global_connect leaves the pins of a dont_touch cell alone, so the port
+# buffers and the clock delay cells stayed off VDD and VSS in r16 (4,706
+# pins, which sign-off's grid check found).
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $kept { $inst setDoNotTouch 1 }
+  puts "connect_supplies: [llength $kept] dont_touch cells among them"
+}

@@ -57,7 +57,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Connect the supplies of repair buffers
-global_connect
+connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
