@@ -147,5 +147,92 @@ estimates changed nets from placement (52b54f0), which is not yet run.
 Fill, GDS and sign-off
 ----------------------
 
-Fill and GDS ran on the unrepaired routed database. The whole ``signoff run
---record`` was started on it at once; its results follow.
+Fill and GDS ran on the unrepaired routed database. ``signoff run
+signoff/zurna_ofe.toml --record`` (signoff 1.6d) was started on it at once,
+from the run's worktree with the lock files beside it. Worst slack of each
+group, in ps, from the run's timing reports:
+
+=====  ======  =========  ========  ========  ==========  ========
+mode   corner  crossing   clk       hclk      clk hold    hclk
+               setup      setup     setup                 hold
+=====  ======  =========  ========  ========  ==========  ========
+func   SS      **-604.3** **-3.9**  +714.9    +9.8        +29.7
+func   TT      **-145.4** +129.4    +853.2    +6.5        +17.5
+func   FF      +104.5     +188.6    +930.3    **-3.2**    +9.3
+shift  SS      +2,871.5   +2,107.8  +1,864.4  +9.8        +29.7
+shift  TT      +3,163.7   +2,104.5  +1,880.6  +6.5        +17.5
+shift  FF      +3,320.6   +2,086.3  +1,891.1  **-3.2**    +9.3
+=====  ======  =========  ========  ========  ==========  ========
+
+The crossing column is the ``set_max_delay`` group of the ``zo_cdc`` paths.
+
+* slack: setup on the crossing as above (219 endpoints at SS, 41 at TT),
+  the ``clk`` group -3.9 ps at SS in ``u_fft/u_twiddle``, and hold -3.2 ps at
+  FF on 4 endpoints from ``u_fft/fr_addr`` into the ``u_mem_rd`` FFT queue.
+  The shift-mode crossing hold (r15: -284.7 ps) and the ``mem_rd_rsp_data``
+  input hold (r15: -11.5 ps) are met.
+* electrical: 157 pins over the 320 ps slew limit at SS, 147 at TT, 214 at
+  FF, the worst at the SE pins of the ``u_loops`` clock gates (371.5 ps) and
+  at FF in ``u_fft`` (368.2 ps). Capacitance is met and every port meets a
+  buffer (at 385 of the 407 inputs a hold buffer that hold repair put at the
+  port).
+* clocks: every port register lies within 44.4 ps of the mean clock arrival
+  at each corner, and clock pin slew is within 60 ps at TT (r15: up to 99.9
+  ps off the mean). The check failed only on its stale pending row.
+* grid: 4,706 supply pins on no net (below).
+* ir: no figure, since the current of those 2,353 cells cannot be counted.
+* rtl: 2,818 of 21,314 registers and 1 of 984 SRAM inputs
+  (``u_p1.u_lag0.u_macro/we_in``) differ from the RTL; 111 RTL and 132
+  netlist registers have no partner. r15 matched every register with the
+  same synthesis script, and equiv (final = synthesized) and gatesim pass
+  here, so the difference lies in how this layout's registers are paired or
+  clocked. The cause is not yet found.
+* Passed: lock, size, design, structure, bench, placement, coverage,
+  crossings, mutants, equiv, lvs, gatesim, drc, macros, parasitics, corners,
+  power, exceptions, constrained, sdc.
+
+Own checks on the final database
+--------------------------------
+
+Run beside the sign-off run, from the final database and the SPEF of each
+corner (``make clock-report-final loops-final scan-shift-final
+layout-picture check-slvt``).
+
+* Clock latencies with extracted wires (``6_final_clocks.txt``):
+
+  =====  ======  =====  ========  =========  ========  =========
+  clock  corner  sinks  min (ps)  mean (ps)  max (ps)  skew (ps)
+  =====  ======  =====  ========  =========  ========  =========
+  clk    SS      21234  364.9     394.0      425.5     60.6
+  clk    FF      21234  226.3     244.8      271.2     44.9
+  hclk   SS      111    86.8      95.6       113.3     26.5
+  hclk   FF      111    51.4      56.1       64.4      13.0
+  =====  ======  =====  ========  =========  ========  =========
+
+  Against r15 (171.6 ps at SS, 91.1 ps at FF, up to 545.6 ps), the firm
+  clock cells kept the routed spread near the tree stage's estimate. The
+  SRAM clock pins lie within 14.3 ps of the mean, and the highest clock pin
+  slew is 80.4 ps at SS. The plan's 35 ps of skew and 300 ps of insertion
+  are still missed.
+* Loops, SS, extracted wires: all 2,387 register-to-itself paths positive,
+  the worst +118.2 ps (``u_mem_rd`` guard FIFO word count); loop A +430.9
+  ps, loop B +569.3 ps (guard), +569.8 ps (P1 prefix), +621.8 ps (P1
+  postfix), each a single cycle.
+* Scan shift of the final netlist: all 16 chains pass, no mismatch.
+* SLVT share: 15,378 of 149,234 standard cells, 10.3% (8.6% of their area).
+
+.. image:: pictures/r16_layout.png
+   :alt: zurna_ofe final GDS, routing layers M2 to M9
+
+Sign-off grid check
+-------------------
+
+The grid check of the sign-off run failed: 4,706 supply pins on no net, those
+of the 2,333 clock delay cells and of the 20 input port buffers that were
+still dont_touch at the end (10 of the ``scan_in`` buffers, ``scan_mode``'s
+and 9 of buffer_ports'; at the other inputs hold repair had put a hold
+buffer between the port and its buffer). ``global_connect`` leaves a dont_touch cell alone,
+and these cells were dont_touch when it ran. Their rails abut the row rails,
+so the layout itself connects them, and LVS passed. A session on the final
+database tied all 4,706 pins once the dont_touch flags were cleared, and
+every stage now does so (7309603, not yet run in the flow).

@@ -9,23 +9,24 @@ correlation, takes a two-pass FFT of 1K to 32K points, writes the carriers
 back and updates the channel's timing and frequency loops from its continual
 pilots.
 
-![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r15_layout.png)
+![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r16_layout.png)
 
-The block is **not signed off**. Run r15, the second full pass, took it from
+The block is **not signed off**. Run r16, the third full pass, took it from
 synthesis through scan stitching, placement, clock trees, routing (no router
 violation), fill, GDS and the hand-off views, and a whole `signoff run` with
-`--record` in both modes at SS, TT and FF. Setup is met in every mode and
-corner. The misses are hold on the `hclk`-to-`clk` paths of `zo_cdc` in
-shift mode and on a few symbol memory inputs, slew at the scan enable pins of
-cloned clock gates, one scan input without a port buffer, and clock skew
-(below), and the static IR drop, which the clock balancing cells pushed to
-3.12% against 3%. Its verdict is SIGNOFF FAIL: 23 checks passed, slack,
-clocks and electrical open, ir failed, and rtl failed only on a pending row
-of r14 that the list no longer holds. The first full pass, r14, gave SIGNOFF
-OPEN with 24 checks passed.
-Every figure below names the run in `runs/` that made it; r15 ran on a machine
-that has since been replaced, with the scripts that are committed as a7f83ee
-to 286b264, and its sign-off run on that database.
+`--record` in both modes at SS, TT and FF. Its new clock balancing uses 2,333
+delay cells instead of r15's 6,778 and leaves 60.6 ps of skew with extracted
+wires instead of 171.6 ps. Its shift-mode hold repair, which now sees the
+`hclk` to `clk` crossing, closed that crossing's hold misses (r15: -284.7 ps)
+but put hold buffers on paths that the functional mode bounds to one `clk`
+period, which then miss setup by 604.3 ps at SS. The repair that was to
+undo this after detailed routing stopped with a tool error, so the final
+database is the unrepaired one. The flow now delays the `hclk` tree to the
+`clk` latency at the tree stage instead, which no run has yet tried. The
+verdict of r16 and each failing check are below and in `signoff/pending`.
+Every figure names the run in `runs/` that made it; r16 ran at the commits
+that `runs/r16_hold_buffer_tree.rst` names (286b264 to 2db76f5), r15 on a
+machine that has since been replaced.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -34,28 +35,28 @@ sign-off timing itself.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.125 GHz, WNS >= 0 | +8.9 ps at SS, +160.1 ps at TT, +215.2 ps at FF (r14: -302.5 ps at SS) | r15 sign-off |
-| fabric clock, setup | 400 MHz | +719.9 ps at SS | r15 sign-off |
-| scan shift, setup | 250 MHz | +2,008.7 ps (`clk`), +1,832.7 ps (`hclk`) at SS | r15 sign-off |
-| hold, func | >= 0 | **-11.5 ps at SS, -11.0 ps at TT, -10.8 ps at FF** (2, 3 and 9 `mem_rd_rsp_data` inputs); `hclk` +8.8 ps at FF | r15 sign-off |
-| hold, shift | >= 0 | **-284.7 ps SS, -220.4 ps TT, -187.5 ps FF** (271 to 278 `hclk` to `clk` endpoints in `zo_cdc` to `zo_core_regs`) | r15 sign-off |
-| slew and capacitance | Liberty limits | **139 pins over slew at SS** (worst 355.8 ps at cloned gate scan enables), capacitance met; **`scan_in[2]` without a port buffer** | r15 sign-off |
+| core clock, setup | 1.125 GHz, WNS >= 0 | **-604.3 ps at SS, -145.4 ps at TT** on the `zo_cdc` crossing paths bounded to one `clk` period (219 and 41 endpoints), met at FF (+104.5 ps); the `clk` group alone -3.9 ps at SS, +129.4 ps at TT, +188.6 ps at FF (r15: +8.9 ps at SS) | r16 sign-off |
+| fabric clock, setup | 400 MHz | +714.9 ps at SS | r16 sign-off |
+| scan shift, setup | 250 MHz | +2,107.8 ps (`clk`), +1,864.4 ps (`hclk`) at SS | r16 sign-off |
+| hold, func | >= 0 | **-3.2 ps at FF** (4 endpoints, `u_fft` to the `u_mem_rd` FFT queue); +9.8 ps at SS, +6.5 ps at TT (r15: -11.5 ps at SS) | r16 sign-off |
+| hold, shift | >= 0 | **-3.2 ps at FF** (the same 4 endpoints); +9.8 ps at SS, +6.5 ps at TT (r15: -284.7 ps at SS on the `hclk` to `clk` crossing) | r16 sign-off |
+| slew and capacitance | Liberty limits | **157 pins over slew at SS, 147 at TT, 214 at FF** (worst 371.5 ps at the scan enable pins of the `u_loops` clock gates; 368.2 ps at FF in `u_fft`), capacitance met, every port buffered | r16 sign-off |
 | 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 | bench `test=workload`, cf20c48 |
 | 32K engine share, eight channels | about 60% | 60.6% | bench `test=sizes`, cf20c48 |
-| loops A and B single cycle | both close | +437.1 ps (A), +569.4 ps (B, guard), +570.1 ps (B, P1 prefix), +621.4 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +121.6 ps | r15 final database, extracted wires, `loops-final` |
-| mutants | 85% of 30, 70% of 20 control | passed | r15 sign-off |
+| loops A and B single cycle | both close | +430.9 ps (A), +569.3 ps (B, guard), +569.8 ps (B, P1 prefix), +621.8 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +118.2 ps | r16 final database, extracted wires, `loops-final` |
+| mutants | 85% of 30, 70% of 20 control | passed | r16 sign-off |
 | coverage | 90% of lines and branches | 98.79% of lines, 97.86% of branches, no exclusion | `--only coverage`, 2e6e473 |
-| gate-level simulation, equivalence | bench passes, final = synthesized | both pass | r15 sign-off |
-| RTL to final netlist | equal | matches: every register and SRAM input, 2 of 65,444 compare points (`u_loops.symbol_length[1:0]`) on 20,000 random cycles (r14: 3,220 registers differed) | r15 sign-off |
-| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,807 synthesized (size passes); 152,902 in the final layout with the tree, 6,778 balancing delay cells and about 12,900 hold buffers | r15 |
-| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r15 |
-| outline | 1.7:1, frozen at RTL freeze | die 321.30 x 190.89 um, core 316.98 x 186.57 um | r15 |
-| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 171.6 ps skew, 374.0 to 545.6 ps** with extracted wires (87.5 ps after the tree; r14: 434.8 ps); hclk 18.7 ps, up to 113.9 ps | r15, `clock-report-final` |
-| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | **port registers up to 99.9 ps off the mean at SS** (184 of 731; 68.5 ps at TT, 51.5 ps at FF); clock pin slew within 60 ps at TT (r14: 114.0 ps, 85.9 ps) | r15 sign-off |
-| SLVT share | <= 32% of cells | 10.0% of the final cells | r15, `check-slvt` |
-| static IR drop | <= 3% per rail | **3.12% on VSS (21.9 mV) and VDD (21.8 mV)**, at packed clock delay cells (r14: 1.69%, 1.55%) | r15 sign-off |
+| gate-level simulation, equivalence | bench passes, final = synthesized | both pass | r16 sign-off |
+| RTL to final netlist | equal | **2,818 of 21,314 registers and 1 of 984 SRAM inputs (`u_p1.u_lag0.u_macro/we_in`) differ**, cause not yet found (r15: every register and SRAM input matched) | r16 sign-off |
+| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,807 synthesized (size passes); 149,234 in the final layout with the tree, 2,333 balancing delay cells and about 13,700 hold buffers | r16 |
+| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r16 |
+| outline | 1.7:1, frozen at RTL freeze | die 321.30 x 190.89 um, core 316.98 x 186.57 um | r16 |
+| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 60.6 ps skew, 364.9 to 425.5 ps** with extracted wires (47.0 ps after the tree; r15: 171.6 ps); hclk 26.5 ps, up to 113.3 ps | r16, `clock-report-final` |
+| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | every port register within 44.4 ps of the mean clock arrival at SS, TT and FF, and clock pin slew within 60 ps at TT (r15: up to 99.9 ps off the mean) | r16 sign-off |
+| SLVT share | <= 32% of cells | 10.3% of the final cells | r16, `check-slvt` |
+| static IR drop | <= 3% per rail | **no figure**: the check could not count the current of 2,353 cells whose supply pins were on no net (r15: 3.12% on each rail) | r16 sign-off |
 | power at TT | (reported) | 68.9 mW with 3 mW for each SRAM, 26.4 mW of it in the clock network (r14: 49.8 mW, clock 6.8 mW) | r15 sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass (DRC on sampled windows; LVS by tracing, no LVS deck for the kit); antennas N/A (no rules in the kit), the router found none | r15 sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass (DRC on sampled windows; LVS by tracing, no LVS deck for the kit); antennas N/A (no rules in the kit), the router found none | r16 sign-off |
 
 ## Layout of the repository
 
@@ -92,10 +93,11 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 | `make clock-report` | skew and insertion delay of each clock at SS and FF after the tree (`clock-report-final`: with extracted wires) |
 | `make scan-shift` | patterns through every chain of the placed netlist (`scan-shift-final`: of the final one) |
 
-Build output goes to `build/`. `make ci` took 86 minutes in CI for the last
-landed commit before r15, most of it synthesis and placement. `make signoff`
-takes about four hours at 8 threads (r15: tree 24 minutes, global route 18,
-detailed route 49 at 14 threads, the whole sign-off run about two hours).
+Build output goes to `build/`. `make ci` took 58 minutes on a clean clone of
+d150205 with the flow running beside it (86 minutes in CI for the last landed
+commit before r15), most of it synthesis and placement. `make signoff` takes
+about five hours at 8 threads (r16: tree 26 minutes, global route 30,
+detailed route 66 at 14 threads, the whole sign-off run about two hours).
 
 ## Status
 
@@ -106,46 +108,48 @@ Closed:
 - bit-exact model, full-size RTL of every unit, a testbench of nine runs that
   passes on the RTL and on the synthesized and final netlists (gate-level),
   the mutant check, and coverage (98.8% of lines, 97.9% of branches) in CI
-- the full flow at full size from `make signoff` (r14, r15): placement, scan
-  stitching by location (16 chains of 1,333 or 1,334 flops, one lock-up
-  latch), clock gates hoisted and cloned, clock trees balanced by group,
-  routing on M2 to M7 with no router violation, fill, GDS with the keep-out
-  clear, the hand-off views (GDS, LEF abstract covering the keep-out, Liberty
-  of each corner from its own session, netlist, SPEF, SDC) and the whole
-  `signoff run`
-- setup in both modes at SS, TT and FF (r15)
-- the project's own checks, each rejecting a bad input: SLVT share (10.0%),
+- the full flow at full size from `make signoff` (r14, r15, r16): placement,
+  scan stitching by location (16 chains of 1,333 or 1,334 flops, one
+  lock-up latch), clock gates hoisted and cloned, clock trees balanced by
+  group with hold-buffer cells, routing on M2 to M7 with no router
+  violation, fill, GDS with the keep-out clear, the hand-off views (GDS, LEF
+  abstract covering the keep-out, Liberty of each corner from its own
+  session, netlist, SPEF, SDC) and the whole `signoff run`
+- hold on the `hclk` to `clk` crossing in the shift mode, and on the
+  `mem_rd_rsp_data` inputs, at SS and TT (r16)
+- every port meets a buffer, and capacitance is within limits (r16)
+- the project's own checks, each rejecting a bad input: SLVT share (10.3%),
   utilization over the core less the keep-out (53.9%), the loop report (both
   loops single cycle), the scan shift through every chain of the placed and
   the final netlist, and the four-state reset simulation; the floorplan and
   scan checks in CI
-- equivalence of the final and synthesized netlists, placement, grid,
-  macros, DRC, LVS by tracing, parasitics, corners, power and the netlist
-  structure and crossings with their listed exceptions
+- equivalence of the final and synthesized netlists, gate-level simulation,
+  placement, macros, DRC, LVS by tracing, parasitics, corners, power and the
+  netlist structure and crossings with their listed exceptions (r16)
 
-Open (listed in `signoff/pending`, figures of r15):
+Open (listed in `signoff/pending`, figures of r16):
 
-- hold in shift mode, -284.7 ps at SS, on the `hclk` to `clk` paths from
-  `zo_cdc` into `zo_core_regs`: the flow's shift-mode hold repair holds
-  `scan_en` high by case analysis, which turns off the data pin checks of
-  the scan flops that sign-off still times; the `clk` tree now sits about
-  300 ps after `hclk`
-- hold in func mode, about -11 ps at each corner on 2 to 9
-  `mem_rd_rsp_data` inputs
-- slew, 139 pins at SS, most at the scan enable pins of cloned clock gates,
-  and `scan_in[2]`, whose port buffer a repair removed
-- clock skew, 171.6 ps on `clk` at SS with extracted wires against the
-  plan's 35 ps (33.3 ps at FF and 87.5 ps at SS after the tree, on placement
-  parasitics), insertion up to 545.6 ps against 300 ps: the balancing works
-  on placement parasitics, and a few gate groups of `u_mem_rd` lost their
-  delay chains to legalization
-- static IR drop, 3.12% on both rails against 3%, at the delay cells of the
-  clock balancing step, which legalization packed together; the 6,778 delay
-  cells and 1,356 clone gates also raised the clock power from 6.8 to
-  26.4 mW
-- port register skew, up to 99.9 ps off the mean clock arrival at SS
-  against 44.4 ps, at the `u_mem_rd` response registers of the same late
-  gate groups
+- setup on the `zo_cdc` crossing paths, -604.3 ps at SS and -145.4 ps at
+  TT: r16's shift-mode hold repair met the crossing's hold with buffers on
+  paths that `func` bounds to one `clk` period, while the `hclk` tree lay
+  300 ps ahead of the `clk` tree. The flow now delays the `hclk` tree to the
+  `clk` latency at the tree stage (52b54f0, not yet run), and the repair
+  after detailed routing removes such buffers; that repair stopped with
+  RSZ-0074 in r16 and now estimates from placement (not yet run on the full
+  design)
+- the `clk` group misses setup by 3.9 ps at SS in `u_fft/u_twiddle`, and
+  hold by 3.2 ps at FF on 4 endpoints into the `u_mem_rd` FFT queue
+- slew, 157 pins at SS, 147 at TT and 214 at FF, most at the scan enable
+  pins of clock gates and behind hold buffers that the last hold repair put
+  in after the last design repair
+- the supply pins of 2,353 cells (the clock delay cells and 20 port
+  buffers) on no net, because `global_connect` skips dont_touch cells; every
+  stage now ties them (7309603, not yet run). The IR drop check could not
+  count their current and gave no figure (r15: 3.12% against 3%)
+- the RTL-to-netlist comparison: 2,818 registers and one SRAM input differ,
+  where r15 matched every one; the cause is not yet found
+- clock skew, 60.6 ps on `clk` at SS with extracted wires against the
+  plan's 35 ps, and insertion up to 425.5 ps against 300 ps
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
 
