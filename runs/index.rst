@@ -32,6 +32,9 @@ r14   6ba544c to   routed,       -302.5    -3,037      -146.2 0         0      1
 r15   a7f83ee to   routed,       +8.9      0           -284.7 0         0      19,594       :doc:`r15_balanced_tree`
       286b264      sign-off                            (shift
                    (SS, signoff)                       SS)                  (placed)
+r16   286b264 to   routed,       -604.3    -65,010     -3.2   0         0      19,593       :doc:`r16_hold_buffer_tree`
+      2db76f5      sign-off                            (FF)                 (placed)
+                   (SS, signoff)
 ====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
 
 .. toctree::
@@ -48,3 +51,4 @@ r15   a7f83ee to   routed,       +8.9      0           -284.7 0         0      1
    r13_clock_tree_options
    r14_first_full_pass
    r15_balanced_tree
+   r16_hold_buffer_tree
