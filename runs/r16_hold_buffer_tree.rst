@@ -187,9 +187,21 @@ The crossing column is the ``set_max_delay`` group of the ``zo_cdc`` paths.
   same synthesis script, and equiv (final = synthesized) and gatesim pass
   here, so the difference lies in how this layout's registers are paired or
   clocked. The cause is not yet found.
+* power: 56.1 mW at TT with 3 mW for each SRAM (r15: 68.9 mW).
+* routing: 0 opens, 0 shorts, 0 rule violations, no net above M7, 785,560 um
+  of wire.
 * Passed: lock, size, design, structure, bench, placement, coverage,
   crossings, mutants, equiv, lvs, gatesim, drc, macros, parasitics, corners,
-  power, exceptions, constrained, sdc.
+  power, exceptions, constrained, sdc, routing, goals.
+
+Verdict, in 106 minutes, with ``runs/signoff.csv`` written (15 figures)::
+
+  SIGNOFF FAIL zurna_ofe (not signed off): 22 passed; failed: rtl, grid,
+  clocks; open: ir, slack, electrical; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+clocks failed only on its r15 pending row, which is now removed; grid and
+rtl have rows of their own.
 
 Own checks on the final database
 --------------------------------

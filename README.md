@@ -23,7 +23,10 @@ period, which then miss setup by 604.3 ps at SS. The repair that was to
 undo this after detailed routing stopped with a tool error, so the final
 database is the unrepaired one. The flow now delays the `hclk` tree to the
 `clk` latency at the tree stage instead, which no run has yet tried. The
-verdict of r16 and each failing check are below and in `signoff/pending`.
+verdict of r16 is SIGNOFF FAIL: 22 checks passed, slack, electrical and ir
+open, rtl and grid failed, and clocks failed only on a pending row of r15
+that the list no longer holds. Each failing check is below and in
+`signoff/pending`.
 Every figure names the run in `runs/` that made it; r16 ran at the commits
 that `runs/r16_hold_buffer_tree.rst` names (286b264 to 2db76f5), r15 on a
 machine that has since been replaced.
@@ -55,7 +58,7 @@ sign-off timing itself.
 | port register skew, clock slew | sign-off: 44.4 ps, 60 ps | every port register within 44.4 ps of the mean clock arrival at SS, TT and FF, and clock pin slew within 60 ps at TT (r15: up to 99.9 ps off the mean) | r16 sign-off |
 | SLVT share | <= 32% of cells | 10.3% of the final cells | r16, `check-slvt` |
 | static IR drop | <= 3% per rail | **no figure**: the check could not count the current of 2,353 cells whose supply pins were on no net (r15: 3.12% on each rail) | r16 sign-off |
-| power at TT | (reported) | 68.9 mW with 3 mW for each SRAM, 26.4 mW of it in the clock network (r14: 49.8 mW, clock 6.8 mW) | r15 sign-off |
+| power at TT | (reported) | 56.1 mW with 3 mW for each SRAM (r15: 68.9 mW, of which the clock network took 26.4 mW) | r16 sign-off |
 | DRC, LVS, antennas | clean | DRC and LVS pass (DRC on sampled windows; LVS by tracing, no LVS deck for the kit); antennas N/A (no rules in the kit), the router found none | r16 sign-off |
 
 ## Layout of the repository
@@ -123,9 +126,11 @@ Closed:
   loops single cycle), the scan shift through every chain of the placed and
   the final netlist, and the four-state reset simulation; the floorplan and
   scan checks in CI
+- port register skew and clock pin slew (r16)
 - equivalence of the final and synthesized netlists, gate-level simulation,
-  placement, macros, DRC, LVS by tracing, parasitics, corners, power and the
-  netlist structure and crossings with their listed exceptions (r16)
+  placement, macros, routing, DRC, LVS by tracing, parasitics, corners,
+  power and the netlist structure and crossings with their listed
+  exceptions (r16)
 
 Open (listed in `signoff/pending`, figures of r16):
 
