@@ -188,8 +188,8 @@ The crossing column is the ``set_max_delay`` group of the ``zo_cdc`` paths.
   here, so the difference lies in how this layout's registers are paired or
   clocked. The cause is not yet found.
 * power: 56.1 mW at TT with 3 mW for each SRAM (r15: 68.9 mW).
-* routing: 0 opens, 0 shorts, 0 rule violations, no net above M7, 785,560 um
-  of wire.
+* routing: all 5 items pass (the router's rules, opens, shorts, wires
+  inside the die, no net above M7), with 785,560 um of wire.
 * Passed: lock, size, design, structure, bench, placement, coverage,
   crossings, mutants, equiv, lvs, gatesim, drc, macros, parasitics, corners,
   power, exceptions, constrained, sdc, routing, goals.
