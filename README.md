@@ -96,9 +96,10 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 | `make clock-report` | skew and insertion delay of each clock at SS and FF after the tree (`clock-report-final`: with extracted wires) |
 | `make scan-shift` | patterns through every chain of the placed netlist (`scan-shift-final`: of the final one) |
 
-Build output goes to `build/`. `make ci` took 58 minutes on a clean clone of
-d150205 with the flow running beside it (86 minutes in CI for the last landed
-commit before r15), most of it synthesis and placement. `make signoff` takes
+Build output goes to `build/`. `make ci` took 78 minutes on a clean clone of
+7309603, the last commit that changed what CI runs, with the flow and a
+sign-off run beside it (86 minutes in CI for the last landed commit before
+r15), most of it synthesis and placement. `make signoff` takes
 about five hours at 8 threads (r16: tree 26 minutes, global route 30,
 detailed route 66 at 14 threads, the whole sign-off run about two hours).
 
