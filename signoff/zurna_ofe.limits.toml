@@ -84,3 +84,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[goal]]
 figure = "bench_symbol_cycles_4k"
 max = 32000
+
+# Outline frozen with the RTL: 54% starting utilization over the core less the keep-out, at 1.7:1
+[[goal]]
+figure = "die_area_um2"
+max = 61340
