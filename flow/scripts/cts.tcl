@@ -108,6 +108,11 @@ source flow/scripts/clock_balance.tcl
 estimate_parasitics -placement
 align_fabric_clock
 
+# Order each chain by clock group
+# A chain link between two gate groups sees the skew of the tree, and in r16
+# hold repair put a buffer on 11,502 scan inputs, most of them on such links.
+source flow/scripts/scan_reorder.tcl
+
 # Legalize the clock buffers, then hold them in place
 # In r15 the legalization after hold repair moved delay chains away from
 # their gates, and the groups behind them ended up to 130 ps late after

@@ -164,3 +164,22 @@ proc scan_chain_walk {block index limit} {
   dict set result flops $flops
   return $result
 }
+
+# Manhattan wire along an ordered list, in um
+proc scan_wire_um {items dbu} {
+  set total 0
+  set previous {}
+  foreach item $items {
+    lassign $item inst x y
+    if {$previous ne {}} {
+      set total [expr {$total + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
+  }
+  return [expr {double($total) / $dbu}]
+}
+
+# Instance name as the netlist writes it
+proc scan_plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
