@@ -43,13 +43,16 @@ report_slack 5_1_grt_routed
 # Repair slew, capacitance and fanout on the routed wires
 # scan_en and scan_mode are free here: the constants of the modes would hide
 # their nets from the repair, and sign-off checks them (r15: 139 pins over
-# the slew limit at SS, at the scan enable pins of the cloned gates).
+# the slew limit at SS, at the scan enable pins of the cloned gates). The
+# fanout limit gives scan_en a buffer tree to the clock gates and scan flops,
+# where r16 left 117 loads on one net and 371.5 ps of slew at the gates.
 proc read_repair_sdc {} {
   read_sdc flow/constraints/flow.sdc
   unset_case_analysis [get_ports scan_mode]
+  set_max_fanout 24 [current_design]
 }
 read_repair_sdc
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 read_sdc flow/constraints/func.sdc
 global_route -start_incremental
 detailed_placement
@@ -76,13 +79,20 @@ repair_timing -hold -hold_margin 10 -verbose
 # The last hold repair keeps 10 ps in hand: with 5, r15 ended at -11.5 ps on
 # the mem_rd_rsp_data inputs once the wires were extracted.
 read_repair_sdc
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 read_sdc flow/constraints/flow.sdc
 repair_timing -hold -hold_margin 10 -verbose
 read_shift_repair_sdc
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
 port_buffers_dont_touch 1
+
+# Repair slew after the last hold buffers
+# In r16 the hold buffers put in after the last design repair drove most of
+# the 157 pins over the slew limit at SS. The margin covers the step from
+# these estimates to the extracted wires.
+read_repair_sdc
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 read_sdc flow/constraints/func.sdc
 global_route -start_incremental
 detailed_placement

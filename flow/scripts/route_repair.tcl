@@ -34,15 +34,28 @@ read_routed_wires
 report_slack 5_2_route_extracted
 
 # Repair slew and capacitance with the scan nets free
-read_sdc flow/constraints/flow.sdc
-unset_case_analysis [get_ports scan_mode]
+# The small margin covers the nets that the repair changes, which are only
+# estimated from placement until they are extracted again.
+proc read_repair_sdc {} {
+  read_sdc flow/constraints/flow.sdc
+  unset_case_analysis [get_ports scan_mode]
+  set_max_fanout 24 [current_design]
+}
+read_repair_sdc
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
 # Estimate the changed nets from placement
 # With global routes as the source, repair_design stopped at RSZ-0074 on a
 # routed net in r16.
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Repair setup in the functional mode
+# r16 ended 3.9 ps short in the clk group at SS, in u_fft/u_twiddle, on
+# paths that only the extracted wires showed.
+read_sdc flow/constraints/func.sdc
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 
 # Take hold buffers off failing crossing paths
 # Hold repair in the shift mode put buffers on the zo_cdc crossing paths
@@ -83,6 +96,11 @@ read_shift_repair_sdc
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use $hold_cells
 port_buffers_dont_touch 1
+
+# Repair slew after the hold buffers
+read_repair_sdc
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 
 # Route what the repair changed
 set open_nets [nets_without_wires]
