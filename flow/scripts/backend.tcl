@@ -111,8 +111,8 @@ proc read_shift_repair_sdc {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Mean slow latency of a clock over a sample of its register clock pins
-proc mean_latency {clock} {
+# Mean latency of a clock over a sample of its register clock pins, in ps
+proc mean_latency {clock {corner slow}} {
   set pins [all_registers -clock $clock -clock_pins]
   set step [expr {max(1, [llength $pins] / 300)}]
   set sum 0.0
@@ -122,8 +122,8 @@ proc mean_latency {clock} {
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
     set arrivals [::clock_arrival::at_vertex $vertex $edge]
-    if {[dict exists $arrivals $clock slow]} {
-      set sum [expr {$sum + [dict get $arrivals $clock slow]}]
+    if {[dict exists $arrivals $clock $corner]} {
+      set sum [expr {$sum + [dict get $arrivals $clock $corner]}]
       incr count
     }
   }
@@ -132,25 +132,61 @@ proc mean_latency {clock} {
 
 # Delay the hclk tree to the clk latency
 # In the shift mode both clock ports carry one tester clock, so a tree that
-# lies ahead of the other puts hold misses on every crossing path. HB4xp67
-# cells ahead of the hclk root, about 70 ps each at SS, close the gap.
+# lies ahead of the other puts hold misses on every crossing path. Hold
+# buffers ahead of the hclk root close the gap. Whole HB4xp67 cells left
+# 19 ps at SS and 28 ps at FF on r16's trees, because a cell gives less of
+# its delay at FF than the register tree does, so each step takes the cell
+# that brings the gaps at both corners closest to zero, weighted by the
+# tolerance of each corner, and measures again. The tolerances are those
+# of flow/scripts/check_clock_balance.py. The cells sit together at the
+# root, so their nets are left without parasitics rather than estimating
+# every net again, which took 90 s a step and after routing would replace
+# the extracted wires.
 proc align_fabric_clock {} {
   set block [ord::get_db_block]
-  sta::worst_slack_cmd max
-  set clk_latency [mean_latency clk]
-  set hclk_latency [mean_latency hclk]
-  set count [expr {max(0, int(($clk_latency - $hclk_latency) / 70.0 + 0.5))}]
-  puts [format "align_fabric_clock: mean latency clk %.1f ps, hclk %.1f ps, %d cells ahead of the hclk tree" \
-    $clk_latency $hclk_latency $count]
-  set loads {}
-  foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  set tolerance {slow 40.0 fast 25.0}
+  # Delay of each cell ahead of the root at SS and FF, in ps
+  set cells {
+    HB4xp67_ASAP7_75t_L {70.0 40.0}
+    HB3xp67_ASAP7_75t_L {55.0 31.0}
+    HB2xp67_ASAP7_75t_L {40.0 23.0}
+    HB1xp67_ASAP7_75t_L {27.0 15.0}
   }
+  set added 0
+  set new_cells {}
   set first 1
   while {[$block findInst hclk_delay_$first] ne "NULL"} { incr first }
-  for {set index $first} {$index < $first + $count} {incr index} {
+  for {set step 0} {$step < 12} {incr step} {
+    sta::worst_slack_cmd max
+    set gaps {}
+    foreach corner {slow fast} {
+      dict set gaps $corner [expr {[mean_latency clk $corner] - [mean_latency hclk $corner]}]
+    }
+    set score [expr {max(abs([dict get $gaps slow]) / [dict get $tolerance slow],
+                         abs([dict get $gaps fast]) / [dict get $tolerance fast])}]
+    puts [format "align_fabric_clock: clk - hclk mean latency %.1f ps at SS, %.1f ps at FF, %d cells" \
+      [dict get $gaps slow] [dict get $gaps fast] $added]
+    set best ""
+    set best_score $score
+    dict for {master delays} $cells {
+      lassign $delays slow_delay fast_delay
+      set trial [expr {max(abs([dict get $gaps slow] - $slow_delay) / [dict get $tolerance slow],
+                           abs([dict get $gaps fast] - $fast_delay) / [dict get $tolerance fast])}]
+      if {$trial < $best_score - 0.05} {
+        set best $master
+        set best_score $trial
+      }
+    }
+    if {$best eq ""} break
+
+    # Insert the cell between the port and the tree
+    set loads {}
+    foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set index [expr {$first + $added}]
     set net [[lindex $loads 0] getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L] hclk_delay_$index]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $best] hclk_delay_$index]
     set delayed [odb::dbNet_create $block hclk_delay_${index}_net]
     $delayed setSigType CLOCK
     [$cell findITerm A] connect $net
@@ -162,7 +198,13 @@ proc align_fabric_clock {} {
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    $cell setDoNotTouch 1
+    lappend new_cells $cell
+    incr added
   }
-  return $count
+
+  # Hold the cells from repair
+  # A dont_touch cell cannot be moved off the port net, so this waits until
+  # every cell is in.
+  foreach cell $new_cells { $cell setDoNotTouch 1 }
+  return $added
 }
