@@ -85,6 +85,8 @@ scan-shift-final: $(FINAL_RESULTS)/6_final.odb
 # the own checks on the final database, then every check of the sign-off
 # command in both modes at both corners
 signoff: flow-final clock-report-final loops-final scan-shift-final
+	$(MAKE) check-clock-balance CLOCK_BALANCE_REPORT=build/flow/reports/6_final_clocks.txt
+	$(MAKE) hold-buffer-report HB_DB=build/flow/results/6_final.odb
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
 clean:
@@ -93,3 +95,4 @@ clean:
 include flow/Makefile.flow
 include flow/Makefile.scan
 include flow/Makefile.backend
+include flow/Makefile.checks
