@@ -63,6 +63,7 @@ check-loops-bad: build/flow/3_place.odb flow/scripts/loop_report.tcl
 ci: vectors-check unit reset-x reset-x-bad ci-function flow-place early loops check-floorplan-bad check-loops-bad \
   scan-shift scan-shift-bad check-utilization check-utilization-bad
 	$(MAKE) check-slvt check-slvt-bad SLVT_DB=build/flow/3_place.odb
+	$(MAKE) check-clock-balance-bad CLOCK_BALANCE_REPORT=tests/cases/clock_balance/r16_4_cts_clocks.txt
 	@echo "ci: done"
 
 # Own checks on the final database, with the extracted parasitics of the
