@@ -97,3 +97,4 @@ include flow/Makefile.flow
 include flow/Makefile.scan
 include flow/Makefile.backend
 include flow/Makefile.checks
+include flow/Makefile.handoff
