@@ -94,10 +94,15 @@ port_buffers_dont_touch 1
 read_repair_sdc
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 read_sdc flow/constraints/func.sdc
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/5_1_grt_congestion_timing.rpt
 puts "grt: timing repair done"
+
+# Route every net again
+# The nets that the last repair changed keep the routes they had before it,
+# since the resizer updates routes only when it next needs their parasitics.
+# The post-route repair builds buffered nets from these routes and stopped at
+# RSZ-0074 on such a net (u_regs/net27698, 6 of 8 pins) in r16's database.
+global_route -congestion_report_file $flow_build/reports/5_1_grt_congestion_timing.rpt -verbose
 
 # Repair antennas
 # The ASAP7 technology LEF sets no antenna rules, so the check finds nothing
