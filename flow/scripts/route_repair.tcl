@@ -44,18 +44,64 @@ proc read_repair_sdc {} {
 read_repair_sdc
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 
+# Run one repair, holding back nets whose global route it cannot follow
+# The resizer builds a buffered net from the net's global route and stops at
+# RSZ-0074 when the route misses a pin of the net, which happened on r16's
+# routed database after each kind of repair. The net named in the message is
+# set dont_touch and the repair runs again, at most eight times, after which
+# the step is given up and reported, and the next one runs.
+set eco_skipped {}
+proc eco_step {name command} {
+  global eco_skipped
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return 1 }
+    set net ""
+    regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> net
+    if {![string match "*RSZ-0074*" $message] || $net eq "" || [get_nets -quiet $net] eq ""} {
+      puts "eco: $name stopped ($message), step given up"
+      lappend eco_skipped "$name: $message"
+      return 0
+    }
+    puts "eco: $name stopped at RSZ-0074 on $net, which is held back, attempt $attempt"
+    set_dont_touch [get_nets $net]
+  }
+  puts "eco: $name still stops after 8 attempts, step given up"
+  lappend eco_skipped "$name: RSZ-0074 after 8 attempts"
+  return 0
+}
+
 # Estimate the changed nets from placement
 # With global routes as the source, repair_design stopped at RSZ-0074 on a
 # routed net in r16.
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+eco_step "design repair" {repair_design -slew_margin 5 -cap_margin 5 -verbose}
+
+# Route the changed nets globally before the next repair
+# The resizer builds a buffered net from its global route, and a net that an
+# earlier repair changed keeps a stale route until the incremental route
+# ends (RSZ-0074 in repair_timing after repair_design on r16's routed
+# database).
+proc refresh_global_routes {} {
+  if {[catch {detailed_placement -incremental} message]} {
+    puts "eco: incremental legalization failed ($message), legalizing in full"
+    detailed_placement
+  }
+  global_route -end_incremental
+  global_route -start_incremental
+}
+refresh_global_routes
 
 # Repair setup in the functional mode
 # r16 ended 3.9 ps short in the clk group at SS, in u_fft/u_twiddle, on
-# paths that only the extracted wires showed.
+# paths that only the extracted wires showed. Sizing and pin swaps suffice
+# for that, and a buffer inserted or removed would need new routes.
 read_sdc flow/constraints/func.sdc
-repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
+eco_step "setup repair" {repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose}
 
 # Take hold buffers off failing crossing paths
 # Hold repair in the shift mode put buffers on the zo_cdc crossing paths
@@ -91,25 +137,23 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 unset_dont_use $hold_cells
 port_buffers_dont_touch 0
 read_sdc flow/constraints/flow.sdc
-repair_timing -hold -hold_margin 4 -verbose
+eco_step "hold repair" {repair_timing -hold -hold_margin 4 -verbose}
 read_shift_repair_sdc
-repair_timing -hold -hold_margin 4 -verbose
+eco_step "shift hold repair" {repair_timing -hold -hold_margin 4 -verbose}
 set_dont_use $hold_cells
 port_buffers_dont_touch 1
+refresh_global_routes
 
 # Repair slew after the hold buffers
 read_repair_sdc
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+eco_step "last design repair" {repair_design -slew_margin 5 -cap_margin 5 -verbose}
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 
 # Route what the repair changed
 set open_nets [nets_without_wires]
 puts "eco: $open_nets nets to route again"
 if {$open_nets > 0} {
-  if {[catch {detailed_placement -incremental} message]} {
-    puts "eco: incremental legalization failed ($message), legalizing in full"
-    detailed_placement
-  }
+  refresh_global_routes
   check_placement -verbose
   global_route -end_incremental
   set eco_drc_report $flow_build/reports/5_3_eco_drc.rpt
@@ -140,6 +184,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_build/5_3_eco.spef
 }
 report_slack 5_3_eco
+set out [open $flow_build/reports/5_3_eco_steps.txt w]
+puts $out "steps_given_up [llength $eco_skipped]"
+foreach step $eco_skipped { puts $out $step }
+close $out
 
 write_db $flow_build/5_3_eco.odb
 stage_done eco $eco_start
