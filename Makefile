@@ -17,10 +17,11 @@ vectors:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 # committed cases must equal what the model writes now
+# tests/cases/clock_balance holds a flow report, not model vectors.
 vectors-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r build/cases tests/cases
+	diff -r -x clock_balance build/cases tests/cases
 	@echo "vectors-check: tests/cases matches the model"
 
 # unit tests of each block
