@@ -106,6 +106,7 @@ foreach {iterm net} $sram_clocks {
 # Balance the gated and ungated groups
 source flow/scripts/clock_balance.tcl
 estimate_parasitics -placement
+source flow/scripts/clock_align.tcl
 align_fabric_clock
 
 # Order each chain by clock group

@@ -128,6 +128,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   remove_buffers {*}[dict values $crossing_buffers]
 }
 
+source flow/scripts/clock_align.tcl
 align_fabric_clock
 
 # Repair hold in the repair constraint, then in the shift mode
