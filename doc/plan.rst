@@ -136,7 +136,9 @@ groups towards the latest group of flops at SS, with the kit's hold buffers
 an SRAM's own clock buffer, or ahead of a BUFx6f that takes a leaf's ungated
 flops. The ``hclk`` tree is delayed by cells ahead of its root to the mean
 ``clk`` latency, because the shift mode clocks both ports from one tester
-clock and times every crossing path for hold. The cells of the clock network
+clock and times every crossing path for hold. The two means must agree within
+40 ps at SS and 25 ps at FF, a little over half the delay of one HB4xp67 at
+each corner (about 60 and 33 ps ahead of the root). The cells of the clock network
 are then held in place, so that later legalization does not move them away
 from their loads.
 
@@ -170,7 +172,11 @@ Every flop is on one of 16 chains, balanced to within one flop, except the
 synchronizer stages of ``zo_sync`` and ``zo_reset_sync``. Scan flops are SDFH,
 whose only output is QN, so the chains invert. A lock-up latch (DLLx1) sits
 wherever a chain passes from ``hclk`` to ``clk`` flops. The chains are stitched
-by location after global placement.
+by location after global placement. Once the clock tree is built, each chain
+is ordered again so that flops on one gate clone or leaf net follow each
+other. A link inside such a group sees almost no skew and needs no hold
+buffer, while a link between two groups sees the spread of the tree and the
+5% derate on both branches.
 
 Throughput
 ----------
