@@ -84,6 +84,21 @@ proc align_fabric_clock {} {
         set best remove
         set best_score $trial
       }
+
+      # Try the cell next to the port as another HB cell
+      # The cells give more of their delay at SS than the tree does, so a gap
+      # can lie between the steps of whole cells at both corners (r17 after
+      # routing: -47.7 ps at SS and +4.0 ps at FF, where HB3xp67 in place of
+      # an HB4xp67 gives about -35 and -2 ps).
+      dict for {master delays} $cells {
+        if {$master eq [[$port_cell getMaster] getName]} continue
+        set trial [expr {max(abs([dict get $gaps slow] + $slow_delay - [lindex $delays 0]) / [dict get $tolerance slow],
+                             abs([dict get $gaps fast] + $fast_delay - [lindex $delays 1]) / [dict get $tolerance fast])}]
+        if {$trial < $best_score} {
+          set best "swap $master"
+          set best_score $trial
+        }
+      }
     }
     if {$best eq ""} break
 
@@ -96,7 +111,16 @@ proc align_fabric_clock {} {
         lappend held $inst
       }
     }
-    if {$best eq "remove"} {
+    if {[string match "swap *" $best]} {
+
+      # Change the cell next to the port
+      set master [lindex $best 1]
+      puts "align_fabric_clock: [$port_cell getName] ([[$port_cell getMaster] getName]) becomes $master"
+      $port_cell setDoNotTouch 0
+      $port_cell swapMaster [[ord::get_db] findMaster $master]
+      est::estimate_parasitic_net [get_nets [$port_net getName]]
+      est::estimate_parasitic_net [get_nets [[[$port_cell findITerm Y] getNet] getName]]
+    } elseif {$best eq "remove"} {
 
       # Take off the cell next to the port
       set delayed [[$port_cell findITerm Y] getNet]
