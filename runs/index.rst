@@ -35,6 +35,9 @@ r15   a7f83ee to   routed,       +8.9      0           -284.7 0         0      1
 r16   286b264 to   routed,       -604.3    -65,010     -3.2   0         0      19,593       :doc:`r16_hold_buffer_tree`
       2db76f5      sign-off                            (FF)                 (placed)
                    (SS, signoff)
+r17   b4ef837 to   routed,       -9.0      -9.0        +2.3   0         0      19,593       :doc:`r17_chain_order`
+      7916482      sign-off                            (FF)                 (placed)
+                   (SS, signoff)
 ====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
 
 .. toctree::
@@ -52,3 +55,4 @@ r16   286b264 to   routed,       -604.3    -65,010     -3.2   0         0      1
    r14_first_full_pass
    r15_balanced_tree
    r16_hold_buffer_tree
+   r17_chain_order
