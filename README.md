@@ -9,27 +9,26 @@ correlation, takes a two-pass FFT of 1K to 32K points, writes the carriers
 back and updates the channel's timing and frequency loops from its continual
 pilots.
 
-![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r16_layout.png)
+![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r17_layout.png)
 
-The block is **not signed off**. Run r16, the third full pass, took it from
-synthesis through scan stitching, placement, clock trees, routing (no router
-violation), fill, GDS and the hand-off views, and a whole `signoff run` with
-`--record` in both modes at SS, TT and FF. Its new clock balancing uses 2,333
-delay cells instead of r15's 6,778 and leaves 60.6 ps of skew with extracted
-wires instead of 171.6 ps. Its shift-mode hold repair, which now sees the
-`hclk` to `clk` crossing, closed that crossing's hold misses (r15: -284.7 ps)
-but put hold buffers on paths that the functional mode bounds to one `clk`
-period, which then miss setup by 604.3 ps at SS. The repair that was to
-undo this after detailed routing stopped with a tool error, so the final
-database is the unrepaired one. The flow now delays the `hclk` tree to the
-`clk` latency at the tree stage instead, which no run has yet tried. The
-verdict of r16 is SIGNOFF FAIL: 22 checks passed, slack, electrical and ir
-open, rtl and grid failed, and clocks failed only on a pending row of r15
-that the list no longer holds. Each failing check is below and in
-`signoff/pending`.
-Every figure names the run in `runs/` that made it; r16 ran at the commits
-that `runs/r16_hold_buffer_tree.rst` names (286b264 to 2db76f5), r15 on a
-machine that has since been replaced.
+The block is **not signed off**. Run r17, the fourth full pass, took it from
+an empty build folder through synthesis, scan stitching, placement, clock
+trees, routing (no router violation), the repair on the routed wires, fill
+and GDS, and a whole `signoff run` with `--record` in both modes at SS, TT
+and FF. Its chains are ordered by clock group after the tree, which cut the
+hold buffers of the tree stage from 13,231 to 4,820, and its `hclk` tree is
+delayed to the `clk` latency, so that the shift-mode hold repair no longer
+lengthens the `zo_cdc` crossing: setup on the crossing, which r16 missed by
+604.3 ps, is met, and hold is met in both modes at every corner. The repair
+after detailed routing ran to its end for the first time. One functional
+endpoint misses setup by 9.0 ps at SS, 56 pins miss the slew limit at FF,
+and the GDS lacks 16 short M2 wire stubs of the database, which fails LVS,
+while DRC finds five rules broken that r16 did not break. The `rtl` check
+fails as in r16, on a time limit of the check itself (below). The verdict of
+r17 was not yet given when this was written: the run had reported 28 of its checks (20 passed, 3 not applicable, rtl, lvs and drc failed, slack and electrical open) and was still running ir and routing. Each failing check is below and in `signoff/pending`.
+Every figure names the run in `runs/` that made it; r17 ran at the commits
+that `runs/r17_chain_order.rst` names (b4ef837 to 7916482), r16 and r15 on
+earlier commits.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -38,28 +37,28 @@ sign-off timing itself.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.125 GHz, WNS >= 0 | **-604.3 ps at SS, -145.4 ps at TT** on the `zo_cdc` crossing paths bounded to one `clk` period (219 and 41 endpoints), met at FF (+104.5 ps); the `clk` group alone -3.9 ps at SS, +129.4 ps at TT, +188.6 ps at FF (r15: +8.9 ps at SS) | r16 sign-off |
-| fabric clock, setup | 400 MHz | +714.9 ps at SS | r16 sign-off |
-| scan shift, setup | 250 MHz | +2,107.8 ps (`clk`), +1,864.4 ps (`hclk`) at SS | r16 sign-off |
-| hold, func | >= 0 | **-3.2 ps at FF** (4 endpoints, `u_fft` to the `u_mem_rd` FFT queue); +9.8 ps at SS, +6.5 ps at TT (r15: -11.5 ps at SS) | r16 sign-off |
-| hold, shift | >= 0 | **-3.2 ps at FF** (the same 4 endpoints); +9.8 ps at SS, +6.5 ps at TT (r15: -284.7 ps at SS on the `hclk` to `clk` crossing) | r16 sign-off |
-| slew and capacitance | Liberty limits | **157 pins over slew at SS, 147 at TT, 214 at FF** (worst 371.5 ps at the scan enable pins of the `u_loops` clock gates; 368.2 ps at FF in `u_fft`), capacitance met, every port buffered | r16 sign-off |
+| core clock, setup | 1.125 GHz, WNS >= 0 | **-9.0 ps at SS** on one of 44,961 endpoints (`u_mem_rd/u_main/read_index[2]` to `u_mem_rd/ms_q[0]`, TNS -9.0 ps); +89.7 ps at TT, +112.6 ps at FF; the `zo_cdc` crossing met (r16: -604.3 ps at SS) | r17 sign-off |
+| fabric clock, setup | 400 MHz | met at every corner (the func WNS above is in `clk`) | r17 sign-off |
+| scan shift, setup | 250 MHz | +1,665.2 ps at SS, +1,788.1 ps at TT, +1,852.3 ps at FF | r17 sign-off |
+| hold, func | >= 0 | +8.9 ps at SS, +7.1 ps at TT, +2.3 ps at FF (r16: -3.2 ps at FF) | r17 sign-off |
+| hold, shift | >= 0 | +8.9 ps at SS, +7.1 ps at TT, +2.3 ps at FF | r17 sign-off |
+| slew and capacitance | Liberty limits | **7 pins over slew at SS, 35 at TT, 56 at FF** (worst `u_resamp/u_farrow_i/_07270_/A`, 325.3 ps at SS, 376.9 ps at FF; r16: 157, 147, 214), capacitance met | r17 sign-off |
 | 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 | bench `test=workload`, cf20c48 |
 | 32K engine share, eight channels | about 60% | 60.6% | bench `test=sizes`, cf20c48 |
-| loops A and B single cycle | both close | +430.9 ps (A), +569.3 ps (B, guard), +569.8 ps (B, P1 prefix), +621.8 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +118.2 ps | r16 final database, extracted wires, `loops-final` |
-| mutants | 85% of 30, 70% of 20 control | passed | r16 sign-off |
+| loops A and B single cycle | both close | +432.4 ps (A), +567.2 ps (B, guard), +566.8 ps (B, P1 prefix), +624.4 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +121.3 ps | r17 final database, extracted wires, `loops-final` |
+| mutants | 85% of 30, 70% of 20 control | passed | r17 sign-off |
 | coverage | 90% of lines and branches | 98.79% of lines, 97.86% of branches, no exclusion | `--only coverage`, 2e6e473 |
-| gate-level simulation, equivalence | bench passes, final = synthesized | both pass | r16 sign-off |
-| RTL to final netlist | equal | **2,818 of 21,314 registers and 1 of 984 SRAM inputs (`u_p1.u_lag0.u_macro/we_in`) differ**, cause not yet found (r15: every register and SRAM input matched) | r16 sign-off |
-| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,807 synthesized (size passes); 149,234 in the final layout with the tree, 2,333 balancing delay cells and about 13,700 hold buffers | r16 |
-| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r16 |
-| outline | 1.7:1, frozen at RTL freeze | die 321.30 x 190.89 um, core 316.98 x 186.57 um | r16 |
-| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 60.6 ps skew, 364.9 to 425.5 ps** with extracted wires (47.0 ps after the tree; r15: 171.6 ps); hclk 26.5 ps, up to 113.3 ps | r16, `clock-report-final` |
-| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | every port register within 44.4 ps of the mean clock arrival at SS, TT and FF, and clock pin slew within 60 ps at TT (r15: up to 99.9 ps off the mean) | r16 sign-off |
-| SLVT share | <= 32% of cells | 10.3% of the final cells | r16, `check-slvt` |
-| static IR drop | <= 3% per rail | **no figure**: the check could not count the current of 2,353 cells whose supply pins were on no net (r15: 3.12% on each rail) | r16 sign-off |
-| power at TT | (reported) | 56.1 mW with 3 mW for each SRAM (r15: 68.9 mW, of which the clock network took 26.4 mW) | r16 sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass (DRC on sampled windows; LVS by tracing, no LVS deck for the kit); antennas N/A (no rules in the kit), the router found none | r16 sign-off |
+| gate-level simulation, equivalence | bench passes, final = synthesized | both pass | r17 sign-off |
+| RTL to final netlist | equal | passes when the check runs alone (7 of 7 items, 1,255 s); **fails in the whole run** (2,820 registers, 3,490 s), where the check's 30-minute search limit runs out (tool fault, listed) | r17, `--only rtl` and sign-off |
+| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,807 synthesized (size passes); 148,733 instances in the final layout before fill (taps and SRAMs included), among them 2,338 clock balancing cells and 4,954 hold buffers (r16: 149,234 cells, about 13,700 hold buffers) | r17 |
+| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area), 57.4% after placement repair | r17, `check-utilization` |
+| outline | 1.7:1, frozen at RTL freeze, die at most 61,340 um2 | die 321.30 x 190.89 um (61,333 um2), core 316.98 x 186.57 um | r17 |
+| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 76.9 ps skew, 342.8 to 419.7 ps** with extracted wires (r16: 60.6 ps); hclk mean 48.0 ps behind clk at SS (own balance check: 40 ps, **fails**), 3.8 ps ahead at FF | r17, `clock-report-final` |
+| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items at SS, TT and FF | r17 sign-off |
+| SLVT share | <= 32% of cells | 11.6% of the final cells | r17, `check-slvt` |
+| static IR drop | <= 3% per rail | not yet reported by the r17 whole run; its VSS log gives 8.87 mV worst, 1.27% (r15: 3.12% on each rail); the grid check passes (r16: 4,706 supply pins on no net) | r17 sign-off, ir log |
+| power at TT | (reported) | the power check passes; the cells sum to 56.2 mW in its instance report, without the SRAMs (r16: 56.1 mW with 3 mW for each SRAM) | r17 sign-off, power report |
+| DRC, LVS, antennas | clean | **LVS fails**: 16 M2 wire stubs of the database missing from the GDS; **DRC fails** on five rules that stock blocks never break (V1.M2.EN.2 42,837 in the sampled windows, M3.S.6 3,029, M2.S.6 412, V1.S.3 9, M4.S.2 4), r16 passed both; the router found no violation; antennas N/A (no rules in the kit) | r17 sign-off |
 
 ## Layout of the repository
 
@@ -96,12 +95,13 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 | `make clock-report` | skew and insertion delay of each clock at SS and FF after the tree (`clock-report-final`: with extracted wires) |
 | `make scan-shift` | patterns through every chain of the placed netlist (`scan-shift-final`: of the final one) |
 
-Build output goes to `build/`. `make ci` took 78 minutes on a clean clone of
-7309603, the last commit that changed what CI runs, with the flow and a
-sign-off run beside it (86 minutes in CI for the last landed commit before
-r15), most of it synthesis and placement. `make signoff` takes
-about five hours at 8 threads (r16: tree 26 minutes, global route 30,
-detailed route 66 at 14 threads, the whole sign-off run about two hours).
+Build output goes to `build/`. `make ci` took 71 minutes on a clean clone of
+11967d7, the last commit that changed what CI runs, with the flow's detailed
+routing beside it, most of it synthesis and placement. `make signoff` takes
+about six hours at 8 threads (r17: tree 26 minutes, global route 53,
+detailed route and its repair 126 at 14 threads, the whole sign-off run
+about two hours). `make handoff` then collects the views for chip
+integration and reads each one back.
 
 ## Status
 
@@ -112,54 +112,56 @@ Closed:
 - bit-exact model, full-size RTL of every unit, a testbench of nine runs that
   passes on the RTL and on the synthesized and final netlists (gate-level),
   the mutant check, and coverage (98.8% of lines, 97.9% of branches) in CI
-- the full flow at full size from `make signoff` (r14, r15, r16): placement,
-  scan stitching by location (16 chains of 1,333 or 1,334 flops, one
-  lock-up latch), clock gates hoisted and cloned, clock trees balanced by
-  group with hold-buffer cells, routing on M2 to M7 with no router
-  violation, fill, GDS with the keep-out clear, the hand-off views (GDS, LEF
-  abstract covering the keep-out, Liberty of each corner from its own
-  session, netlist, SPEF, SDC) and the whole `signoff run`
-- hold on the `hclk` to `clk` crossing in the shift mode, and on the
-  `mem_rd_rsp_data` inputs, at SS and TT (r16)
-- every port meets a buffer, and capacitance is within limits (r16)
-- the project's own checks, each rejecting a bad input: SLVT share (10.3%),
+- the full flow at full size from `make signoff` (r14 to r17): placement,
+  scan stitching (16 chains of 1,333 or 1,334 flops, one lock-up latch),
+  ordered again by clock group after the tree, clock gates hoisted and
+  cloned, clock trees balanced by group with hold-buffer cells and the
+  `hclk` tree aligned to `clk`, routing on M2 to M7 with no router
+  violation, the repair on the routed wires, fill, GDS with the keep-out
+  clear, the views and the whole `signoff run`
+- `make handoff`: TT model and parasitics, an abstract with clock pins and
+  cut layer obstructions, the hand-off folder and a read-back of every view
+  (tried on r16's final database)
+- setup on the `zo_cdc` crossing and hold in both modes at SS, TT and FF
+  (r17)
+- the project's own checks, each rejecting a bad input: SLVT share (11.6%),
   utilization over the core less the keep-out (53.9%), the loop report (both
   loops single cycle), the scan shift through every chain of the placed and
-  the final netlist, and the four-state reset simulation; the floorplan and
-  scan checks in CI
-- port register skew and clock pin slew (r16)
+  the final netlist, the clock balance between `hclk` and `clk`, and the
+  four-state reset simulation; the floorplan and scan checks in CI
 - equivalence of the final and synthesized netlists, gate-level simulation,
-  placement, macros, routing, DRC, LVS by tracing, parasitics, corners,
-  power and the netlist structure and crossings with their listed
-  exceptions (r16)
+  placement, parasitics, corners and the netlist structure and crossings
+  with their listed exceptions (r17)
 
-Open (listed in `signoff/pending`, figures of r16):
+Open (listed in `signoff/pending`, figures of r17):
 
-- setup on the `zo_cdc` crossing paths, -604.3 ps at SS and -145.4 ps at
-  TT: r16's shift-mode hold repair met the crossing's hold with buffers on
-  paths that `func` bounds to one `clk` period, while the `hclk` tree lay
-  300 ps ahead of the `clk` tree. The flow now delays the `hclk` tree to the
-  `clk` latency at the tree stage (52b54f0, not yet run), and the repair
-  after detailed routing removes such buffers; that repair stopped with
-  RSZ-0074 in r16 and now estimates from placement (not yet run on the full
-  design)
-- the `clk` group misses setup by 3.9 ps at SS in `u_fft/u_twiddle`, and
-  hold by 3.2 ps at FF on 4 endpoints into the `u_mem_rd` FFT queue
-- slew, 157 pins at SS, 147 at TT and 214 at FF, most at the scan enable
-  pins of clock gates and behind hold buffers that the last hold repair put
-  in after the last design repair
-- the supply pins of 2,353 cells (the clock delay cells and 20 port
-  buffers) on no net, because `global_connect` skips dont_touch cells; every
-  stage now ties them (7309603, not yet run). The IR drop check could not
-  count their current and gave no figure (r15: 3.12% against 3%)
-- the RTL-to-netlist comparison: 2,818 registers and one SRAM input differ,
-  where r15 matched every one; the cause is not yet found
-- clock skew, 60.6 ps on `clk` at SS with extracted wires against the
-  plan's 35 ps, and insertion up to 425.5 ps against 300 ps
+- one functional endpoint misses setup by 9.0 ps at SS
+  (`u_mem_rd/u_main/read_index[2]` to `u_mem_rd/ms_q[0]`); the post-route
+  setup repair, sizing only, left it
+- slew, 7 pins at SS, 35 at TT and 56 at FF, all behind a few drivers in
+  `u_resamp/u_farrow_i`; the last design repair after routing found only 2
+  nets to repair, and the misses at FF, which exceed those at SS, are not
+  yet explained
+- LVS and DRC: the GDS lacks 16 short M2 wire stubs of the database, and DRC
+  finds five rules broken that stock blocks never break (V1.M2.EN.2 42,837
+  times in the sampled windows). KLayout's DEF reader warned about wires with
+  short end segments; reading paths joined removed the warnings but failed
+  the keep-out check, so it is not used. The cause is not yet found
+- the `rtl` check of the whole run stops its search at a fixed 30 minutes
+  and fails (tool fault); the same check run alone passes, and stands in
+- the `hclk` tree ends 48.0 ps behind `clk` at SS with extracted wires
+  against the 40 ps of the balance check: the alignment after routing
+  stopped between whole cells. A step that changes the cell next to the
+  port is committed (8f99c2a), not yet run in the flow
+- clock skew, 76.9 ps on `clk` at SS with extracted wires against the
+  plan's 35 ps, and insertion up to 419.7 ps against 300 ps
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
+- the whole run of r17 had not yet reported ir and routing, nor its verdict,
+  when this was written. The ir check's log for VSS gives a worst drop of
+  8.87 mV, 1.27% (r15: 3.12%); VDD was still running
 
 RTL freeze is declared at the RTL of commit cf20c48 (see `doc/plan.rst`,
-RTL freeze): neither r14 nor r15 called for an RTL change. The r14
+RTL freeze): no run from r14 to r17 called for an RTL change. The r14
 RTL-to-netlist failure lay in synthesis, which now maps memories to flops
 before its memory passes.
