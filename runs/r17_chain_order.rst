@@ -238,10 +238,14 @@ without the grid and rtl rows.
 * clocks, sdc, constrained, exceptions, macros, corners, parasitics,
   placement, gatesim, equiv, crossings, mutants, coverage, bench, structure,
   design, size and lock pass.
-* ir and routing had not reported when this record was written, about 2.5
-  hours into the run; the ir check's own log for VSS gives a worst drop of
-  8.87 mV, 1.27%, and VDD was still running. The verdict and
-  ``runs/signoff.csv`` of this run are therefore not here.
+* ir: the worst static drop is 9.91 mV, 1.42%, on VDD and 8.87 mV, 1.27%, on
+  VSS (r15: 3.12%), within the 3% limit. The check failed only because the
+  worktree's pending list still held the r16 row for ir ("nothing fails
+  under the pending row zurna_ofe:ir: remove the row"); the project's list
+  no longer holds it.
+* routing had not reported when this record was written, about 2.5 hours
+  into the run, so the verdict and ``runs/signoff.csv`` of this run are not
+  here.
 
 Worst slack of each mode and corner, from the run's timing reports, in ps:
 

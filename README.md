@@ -25,7 +25,7 @@ endpoint misses setup by 9.0 ps at SS, 56 pins miss the slew limit at FF,
 and the GDS lacks 16 short M2 wire stubs of the database, which fails LVS,
 while DRC finds five rules broken that r16 did not break. The `rtl` check
 fails as in r16, on a time limit of the check itself (below). The verdict of
-r17 was not yet given when this was written: the run had reported 28 of its checks (20 passed, 3 not applicable, rtl, lvs and drc failed, slack and electrical open) and was still running ir and routing. Each failing check is below and in `signoff/pending`.
+r17 was not yet given when this was written: the run had reported 29 of its checks (20 passed, 3 not applicable, rtl, lvs and drc failed, slack and electrical open, and ir failed only on its r16 pending row, which the list no longer holds) and was still running routing. Each failing check is below and in `signoff/pending`.
 Every figure names the run in `runs/` that made it; r17 ran at the commits
 that `runs/r17_chain_order.rst` names (b4ef837 to 7916482), r16 and r15 on
 earlier commits.
@@ -56,7 +56,7 @@ sign-off timing itself.
 | clock skew and insertion at SS | 35 ps, 300 ps (plan) | **clk 76.9 ps skew, 342.8 to 419.7 ps** with extracted wires (r16: 60.6 ps); hclk mean 48.0 ps behind clk at SS (own balance check: 40 ps, **fails**), 3.8 ps ahead at FF | r17, `clock-report-final` |
 | port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items at SS, TT and FF | r17 sign-off |
 | SLVT share | <= 32% of cells | 11.6% of the final cells | r17, `check-slvt` |
-| static IR drop | <= 3% per rail | not yet reported by the r17 whole run; its VSS log gives 8.87 mV worst, 1.27% (r15: 3.12% on each rail); the grid check passes (r16: 4,706 supply pins on no net) | r17 sign-off, ir log |
+| static IR drop | <= 3% per rail | 9.91 mV, 1.42% on VDD and 8.87 mV, 1.27% on VSS (r15: 3.12%); the ir check failed only on its stale r16 pending row, now removed; the grid check passes (r16: 4,706 supply pins on no net) | r17 sign-off |
 | power at TT | (reported) | the power check passes; the cells sum to 56.2 mW in its instance report, without the SRAMs (r16: 56.1 mW with 3 mW for each SRAM) | r17 sign-off, power report |
 | DRC, LVS, antennas | clean | **LVS fails**: 16 M2 wire stubs of the database missing from the GDS; **DRC fails** on five rules that stock blocks never break (V1.M2.EN.2 42,837 in the sampled windows, M3.S.6 3,029, M2.S.6 412, V1.S.3 9, M4.S.2 4), r16 passed both; the router found no violation; antennas N/A (no rules in the kit) | r17 sign-off |
 
@@ -157,9 +157,8 @@ Open (listed in `signoff/pending`, figures of r17):
   plan's 35 ps, and insertion up to 419.7 ps against 300 ps
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
-- the whole run of r17 had not yet reported ir and routing, nor its verdict,
-  when this was written. The ir check's log for VSS gives a worst drop of
-  8.87 mV, 1.27% (r15: 3.12%); VDD was still running
+- the whole run of r17 had not yet reported routing, nor its verdict, when
+  this was written
 
 RTL freeze is declared at the RTL of commit cf20c48 (see `doc/plan.rst`,
 RTL freeze): no run from r14 to r17 called for an RTL change. The r14
