@@ -36,20 +36,3 @@ if {![design_is_routed]} {
 
 write_db $flow_build/5_2_route.odb
 stage_done route $start
-
-# Repair on the routed wires
-# This runs in the routing session, because a detailed router started on a
-# saved routed database routes every net again. If the repair fails, the
-# routed database goes on unrepaired and a report says so.
-if {[catch {source flow/scripts/route_repair.tcl} message]} {
-  puts "route: the repair on the routed wires failed: $message"
-  set out [open $flow_build/reports/5_3_eco_failed.txt w]
-  puts $out "the repair on the routed wires failed, 5_3_eco.odb is the unrepaired 5_2_route.odb: $message"
-  close $out
-  file copy -force $flow_build/5_2_route.odb $flow_build/5_3_eco.odb
-  if {[file exists $flow_build/reports/5_2_route_extracted_slack.txt]} {
-    file copy -force $flow_build/reports/5_2_route_extracted_slack.txt $flow_build/reports/5_3_eco_slack.txt
-  }
-} else {
-  file delete $flow_build/reports/5_3_eco_failed.txt
-}

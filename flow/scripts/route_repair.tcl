@@ -3,8 +3,8 @@
 # Extract the routed wires
 # The extracted wires stay on the nets that repair leaves alone, and the nets
 # that it changes are estimated from their placement. The incremental global
-# route takes the wires off the changed nets, and the second detailed route
-# routes only those.
+# route gives the changed nets new guides, and the second detailed route
+# routes the whole block again from them (see below).
 set eco_start [clock seconds]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -78,6 +78,15 @@ proc eco_step {name command} {
 # routed net in r16.
 est::set_parasitics_src placement
 global_route -start_incremental
+
+# Give each tie cell load its own tie cell
+# In r17 one TIELOx1 drove 165 inputs of u_resamp/u_farrow_i (net
+# u_resamp/_1755_), and those inputs were the only slew misses that sign-off
+# found: 7 at SS, 35 at TT, 56 at FF, worst 376.9 ps at FF. repair_design
+# leaves tie cells alone.
+foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0 $tie_port
+}
 eco_step "design repair" {repair_design -slew_margin 5 -cap_margin 5 -verbose}
 
 # Route the changed nets globally before the next repair
@@ -150,6 +159,16 @@ read_repair_sdc
 eco_step "last design repair" {repair_design -slew_margin 5 -cap_margin 5 -verbose}
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses left"
 
+# Repair setup again, with a margin
+# In r17 the setup repair above ended at +0.4 ps, and the later steps (the
+# clock alignment, the hold buffers, the design repair and the new routes)
+# took u_mem_rd/ms_q[0] to -9.0 ps at SS. The repair runs again after the last
+# change to the netlist, by sizing and pin swaps, and keeps 10 ps in hand for
+# the new routes of the changed nets.
+read_sdc flow/constraints/func.sdc
+eco_step "last setup repair" {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose}
+
 # Route what the repair changed
 set open_nets [nets_without_wires]
 puts "eco: $open_nets nets to route again"
@@ -157,6 +176,22 @@ if {$open_nets > 0} {
   refresh_global_routes
   check_placement -verbose
   global_route -end_incremental
+  # Take the wires off every signal net and route the whole block again
+  # A detailed router started on routed nets routes them all again and, in
+  # r17, wrote them back without the M2 patches that it had added in the first
+  # route: 247,557 patches in 5_2_route.odb, 851 in 5_3_eco.odb, 48,248 V1 and
+  # V2 cuts stacked on no more M2 than the cut's enclosure. Sign-off found
+  # 42,837 V1.M2.EN.2 markers, M2 and M3 corner spacing markers and 16 M2
+  # stubs missing from the GDS, where r16, routed once, had none. With no
+  # wires left, the second route is a first route on the repaired netlist.
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires taken off $cleared nets, routing the block again"
   set eco_drc_report $flow_build/reports/5_3_eco_drc.rpt
   detailed_route -output_drc $eco_drc_report -output_maze $flow_build/reports/5_3_eco_maze.log \
     -or_seed 1 -drc_report_iter_step 10 -verbose 1
@@ -167,7 +202,7 @@ if {$open_nets > 0} {
     close $handle
   }
   puts "eco: $violations violations left in $eco_drc_report"
-  set out [open $flow_build/reports/5_2_route_drc_count.txt w]
+  set out [open $flow_build/reports/5_3_eco_drc_count.txt w]
   puts $out "router_violations $violations"
   close $out
   if {![design_is_routed]} {
@@ -175,6 +210,7 @@ if {$open_nets > 0} {
   }
 } else {
   global_route -end_incremental
+  file copy -force $flow_build/reports/5_2_route_drc_count.txt $flow_build/reports/5_3_eco_drc_count.txt
 }
 
 # Report on the extracted wires
