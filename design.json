@@ -83,7 +83,8 @@
       "+test=stalls +seed=1",
       "+test=ahb",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=pilots"
     ]
   },
   "spec": "doc/plan.rst",

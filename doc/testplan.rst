@@ -82,6 +82,10 @@ these rules.
   reset (two synchronizer stages and the output flop), the first access after
   a fabric reset starts three ``hclk`` edges after ``hresetn`` rises, and no
   access waits longer than 2,000 ``hclk`` cycles.
+* An ERROR response whose first cycle is on the bus when ``hresetn`` falls
+  still shows its second cycle at the next ``hclk`` edge, because the
+  response flops are reset only at the third edge. The check covers the
+  first two edges of every fabric reset after power-up.
 * A symbol that runs longer than twice its expected length (front end, FFT,
   N cycles of write and 4,000 cycles, times 4 in the stalls run), and a
   descriptor that waits more than 20,000 cycles, stop the run.
@@ -125,8 +129,12 @@ run               case          ports                                 checks    
                                                                       8K and 16K symbols
 ``core_reset``    timing        read latency 64                       three core resets in traffic, then the        R2, R3, R4
                                                                       whole case bit-exact
-``fabric_reset``  timing        random latency                        fabric resets during register accesses,       R3
+``fabric_reset``  timing        random latency                        fabric resets during register accesses and    R3
+                                                                      in the first cycle of an ERROR response,
                                                                       the core running bit-exact
+``pilots``        pilots        random latency, posted writes         two 16K symbols of one channel whose lower
+                                                                      pilot sum is exactly (2\ :sup:`22`, 0), the
+                                                                      drift of the second symbol
 ================  ============  ====================================  ============================================  ==========
 
 Register run
@@ -197,9 +205,38 @@ Six writes are cut after 0 to 5 wait cycles at different phases, and the
 register must then hold either its old or its new value, never reset data.
 Four reads are cut in the same way, and the first access after each release,
 issued in the first ``hclk`` cycle, must get OKAY with the value of another
-register, not the answer of the cut read. A final write in the first cycle
-after a fabric reset must take effect, and every configured register must keep
-its value.
+register, not the answer of the cut read. Two more fabric resets fall in the
+first cycle of an ERROR response, one to the unmapped address 0x0008 and one
+to a halfword read of ``ID``, 0.4 ns and 1.6 ns after the ``hclk`` edge. Each
+response must show its second cycle at the next edge, and the run fails if
+it did not see that second cycle. A final write in the first cycle after a
+fabric reset must take effect, and every configured register must keep its
+value.
+
+Pilot run
+~~~~~~~~~
+
+The ``pilots`` run drives the CORDIC of the loops with an operand of exactly
+(2\ :sup:`22`, 0). This is the only operand for which a zero test that missed
+bit 22 of x would give the angle 0. Only a pilot sum reaches it. A pilot
+product of two carriers rounded to 8 bits is at most 32,768, so the sum needs
+128 pilots in one half of the table, and that needs a 16K or a 32K symbol.
+The sum of both halves also goes through the CORDIC, but it sets ``ferr``,
+which rounds the angles -2 and 0 alike. The run therefore puts the operand in
+the lower half, whose angle enters ``drift`` together with the angle of the
+upper half.
+
+The case gives 16K a table of its own. The lower half sits on the bins
+0, 64, ... 8,128 and the upper half on the bins 8,193, 8,257, ... 16,321, so
+the two halves fall on bins 0 and 1 modulo 4. Each symbol holds four
+full-scale samples a quarter symbol apart in an otherwise empty stream, with
+``SHIFT`` at 0. Every bin that is 0 modulo 4 then saturates to
+(-32,768, -32,768), and the bins that are 1 modulo 4 carry only the change
+made to the first sample, with no rounding on the way. The lower pilots round
+to (-128, -128) in both symbols, and the upper pilots round to 17 + 16j in the
+first symbol and 16 + 19j in the second. In the second symbol the model gives
+a drift of 76 with the CORDIC's angle of -2 for (2\ :sup:`22`, 0), and 75 if
+that angle were 0.
 
 Figures
 -------
@@ -230,45 +267,79 @@ Results
 
 These are the results of the runs on the complete RTL, with the case files
 from ``model/gen_cases.py``. Times are the Verilator wall seconds of each run
-in the sign-off bench check, which builds with ``-O1`` and runs four at a time.
-The machine was shared, with a load average near 9. Together the runs simulate
-2.71 million ``clk`` cycles, and they took 123 seconds in all.
+in the sign-off bench check (``signoff run signoff/zurna_ofe.toml --only
+design,bench -j 2``), which builds with ``-O1`` and runs two at a time. The
+machine was shared, with a load average between 8 and 14. Together the runs
+simulate 3.02 million ``clk`` cycles, and they took 158 seconds in all. The
+same check without the ``pilots`` run and the cut ERROR responses took 150
+seconds for its nine runs.
 
 ================  ======  ==========  =======  ==================================================
 run               result  clk cycles  seconds  notes
 ================  ======  ==========  =======  ==================================================
-``workload``      PASS    506,665     19.1     ``symbol_cycles_4k`` 30,451. Largest fixed costs:
+``workload``      PASS    506,665     29.2     ``symbol_cycles_4k`` 30,451. Largest fixed costs:
                                                descriptor to first read 7, first read to first
                                                carrier write 29,933, carrier writes 511, last
                                                carrier write to status 174
-``sizes``         PASS    613,748     28.4     32K symbol 307,815 cycles,
+``sizes``         PASS    613,748     30.4     32K symbol 307,815 cycles,
                                                ``engine_share_32k_pct`` 60.6
-``p1``            PASS    87,066      4.7      P1 found in descriptors 0, 3 and 6
-``timing``        PASS    244,636     16.0     ``terr`` -127 and 127 on the window-edge symbols
-``inter``         PASS    302,343     15.0     1,520 reads served from queued writes, the second
+``p1``            PASS    87,066      5.6      P1 found in descriptors 0, 3 and 6
+``timing``        PASS    244,636     15.9     ``terr`` -127 and 127 on the window-edge symbols
+``inter``         PASS    302,343     16.0     1,520 reads served from queued writes, the second
                                                8K symbol has ``ferr`` 1,416 and ``drift`` 13
-``stalls``        PASS    140,556     6.9      seeds 2 and 3 also pass
-``ahb``           PASS    257,047     10.6
-``core_reset``    PASS    315,972     12.9     41 reads outstanding at the second reset, 30
+``stalls``        PASS    140,556     7.8      seeds 2 and 3 also pass
+``ahb``           PASS    257,047     11.8
+``core_reset``    PASS    315,972     16.5     41 reads outstanding at the second reset, 30
                                                responses dropped (29 to 34 expected)
-``fabric_reset``  PASS    244,664     9.3
+``fabric_reset``  PASS    244,664     14.6     both cut ERROR responses showed their second
+                                               cycle
+``pilots``        PASS    307,996     15.8     two 16K symbols of about 145,500 cycles each,
+                                               ``drift`` 76 on the second
 ================  ======  ==========  =======  ==================================================
 
-The sign-off mutant check catches 27 of the 30 drawn mutants and all 20
-control mutants. Three survive:
+Mutants
+~~~~~~~
 
-=======================================  ==================================================
-mutant                                   reason
-=======================================  ==================================================
-``rtl/zo_p1.sv:215``, the P1 done flag   changes nothing at the ports, because P1 always
-stuck at 1                               finishes long before the FFT
-``rtl/zo_cordic.sv:47``, bit 22 of the   reached only by an input of exactly 2\ :sup:`22`
-CORDIC input's zero test
-``rtl/zo_reset_sync.sv:24``,             a read request held across a core reset still
-``scan_mode`` stuck at 1 in the core     stays offered at the first two ``clk`` edges and is
-reset synchronizer                       withdrawn at the third, and no register access of
-                                         the ``core_reset`` run is answered differently
-=======================================  ==================================================
+``signoff run signoff/zurna_ofe.toml --only mutants -j 2`` catches 29 of the
+30 drawn mutants and all 20 control mutants, in 1,008 seconds. The control
+draw set one mutant aside by rule and drew another in its place. Three
+mutants of the draw need the directed tests above, and one of them still
+survives.
+
+=======================================  ========  ================  ==============================================
+mutant                                   verdict   caught by         reason or check
+=======================================  ========  ================  ==============================================
+``rtl/zo_p1.sv:215``, the P1 done flag   survives                    P1 finishes thousands of cycles before the
+stuck at 1 in the hold arm                                           FFT, so no port sees the early flag, as
+                                                                     described below
+``rtl/zo_cordic.sv:47``, bit 22 of       caught    ``pilots``        the lower pilot sum of the second 16K symbol
+``x_in`` lost from the CORDIC's zero                                 is exactly (2\ :sup:`22`, 0), and ``drift``
+test                                                                 reads 75 instead of 76
+``rtl/zo_reset_sync.sv:24``,             caught    ``fabric_reset``  an ERROR response cut in its first cycle by
+``scan_mode`` stuck at 1 as the select                               the fabric reset ends at once instead of
+of ``port_rst_n`` in the fabric reset                                showing its second cycle
+synchronizer
+=======================================  ========  ================  ==============================================
+
+The third mutant sits in ``u_fabric_reset``, although the draw names
+``u_core_reset.scan_mode``. Both synchronizers share the ``scan_mode`` net,
+and the mutant drives ``u_ahb.port_rst_n``. With it, ``ahb_hreadyout`` and
+``ahb_hresp`` clear at the first ``hclk`` edge of a fabric reset instead of
+the third. The master abandons its transfer when ``hresetn`` falls, so only
+the check of an ERROR response under way watches these outputs during the
+first two edges.
+
+The P1 done flag is read only by the sequencer, which leaves its run phase
+when every unit has reported done. The FFT cannot finish before its last
+input sample, and P1 counts the same ``Ng + N`` resampled samples and
+finishes a fixed pipeline delay after the last one. The flag stuck at 1 in
+the hold arm only raises ``p1_done`` early during an acquisition symbol,
+while the FFT is still running, and ``p1_found`` is still loaded when P1
+finishes. A probe in a scratch copy of the RTL measured, for every
+acquisition symbol of the ``p1`` and ``timing`` runs, that P1 finished 5,361
+cycles (1K) and 11,645 cycles (2K) before the end of the run phase, and the
+FFT 4 cycles before it. No input changes that order, so no test at the ports
+can catch this mutant.
 
 Running
 -------

@@ -124,6 +124,15 @@ class Case:
                     "cp_base": CP_BASE, "cp_count": CP_COUNT, "cp_memory": CP_MEMORY}
         self.carrier_words = set()
 
+    def replace_cp_table(self, size, bins):
+        """Give one size a table of its own, in the words of the common one."""
+        assert len(bins) == CP_COUNT[size] and bins == sorted(bins)
+        assert len({k >> 3 for k in bins}) == len(bins) and bins[-1] < 1024 << size
+        memory = [list(word) for word in self.cfg["cp_memory"]]
+        for j, k in enumerate(bins):
+            memory[CP_BASE[size] + j // 8][j % 8] = k
+        self.cfg["cp_memory"] = memory
+
     def put_samples(self, word_address, samples):
         """Store samples from a word boundary, eight per word."""
         assert samples.shape[0] % 8 == 0
@@ -158,7 +167,7 @@ class Case:
             writes.append((REG_CP_TABLE0 + 4 * size, CP_BASE[size] | (CP_COUNT[size] << 16)))
         used = CP_BASE[5] + (CP_COUNT[5] + 7) // 8
         for w in range(4 * used):
-            word = CP_MEMORY[w // 4]
+            word = cfg["cp_memory"][w // 4]
             low = 2 * (w % 4)
             writes.append((REG_CP_WINDOW + 4 * w, word[low] | (word[low + 1] << 16)))
         writes.append((REG_CTRL, 1))
@@ -400,12 +409,44 @@ def case_inter():
     return case
 
 
+def case_pilots():
+    # The lower half of the 16K pilot table sits on bins 0 mod 4 and the upper
+    # half on bins 1 mod 4, 64 bins apart. Four equal full-scale samples a
+    # quarter symbol apart drive every bin 0 mod 4 to (-32768, -32768) and
+    # leave the others at 0. A change to the first of them sets the bins
+    # 1 mod 4 alone, exactly.
+    case = Case("pilots", shift1=0, shift2=0, gain_t=1, gain_f=1, inter_base=40000)
+    size, guard = 4, 0
+    n = 1024 << size
+    ng = top.GUARD_PER_1K[guard] << size
+    count = CP_COUNT[size]
+    bins = [64 * j for j in range(count // 2)] + [n // 2 + 64 * j + 1 for j in range(count - count // 2)]
+    case.replace_cp_table(size, bins)
+
+    # The lower pilots round to (-128, -128) in both symbols, so the lower sum
+    # is (2^22, 0). The upper pilots round to 17 + 16j and then 16 + 19j. The
+    # drift from their sum rounds one way with the CORDIC's -2 for the angle
+    # of 2^22 and the other way with 0. A positive change keeps the first
+    # butterfly stage out of saturation.
+    full = np.array([-2048, -2048], dtype=np.int64)
+    carrier = 20000
+    for tag, (sample_word, change) in enumerate(((4096, (544, 512)), (12288, (512, 608)))):
+        for m in range(4):
+            samples = np.zeros((8, 2), dtype=np.int64)
+            samples[0] = full + (np.array(change) if m == 0 else 0)
+            case.put_samples(sample_word + (ng + m * n // 4) // 8, samples)
+        case.descriptor(0, size, guard, sample_word, carrier, tag=tag, restart=tag == 0)
+        carrier += n // 8 + 256
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
     "p1": case_p1,
     "timing": case_timing,
     "inter": case_inter,
+    "pilots": case_pilots,
 }
 
 

@@ -50,6 +50,7 @@ module zo_tb_ahb (
   longint okay_count = 0;
   longint error_count = 0;
   longint wait_count = 0;
+  longint reset_error_count = 0;
 
   // data phase ownership, driven to the ready mux
   logic data_ours;
@@ -191,6 +192,17 @@ module zo_tb_ahb (
       reset_edges++;
       if (reset_edges >= reset_check_from && (!hreadyout || hresp))
         fail($sformatf("HREADYOUT %0b HRESP %0b at hclk edge %0d of the fabric reset", hreadyout, hresp, reset_edges));
+
+      // The port flops clear only at the third edge, so an ERROR response
+      // that has begun must still show its second cycle until then.
+      if (reset_check_from == 4 && reset_edges <= 3 && error_first) begin
+        if (!(hresp && hreadyout))
+          fail($sformatf("ERROR response cut at hclk edge %0d of the fabric reset: HRESP %0b HREADYOUT %0b",
+                         reset_edges, hresp, hreadyout));
+        reset_error_count++;
+      end
+      error_first = reset_edges < 3 && hresp && !hreadyout;
+
       abort(data_phase);
       abort(address_phase);
       while (queue.size() > 0)
@@ -198,7 +210,6 @@ module zo_tb_ahb (
       address_phase = idle_transfer();
       data_phase = idle_transfer();
       data_active = 0;
-      error_first = 0;
       other_waits = 0;
       wait_run = 0;
       hsel <= 1'b0;

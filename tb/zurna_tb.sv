@@ -1078,6 +1078,7 @@ module zurna_tb;
     bit is_error;
     bit is_aborted;
     int id;
+    longint completed;
     boot();
     configure(0);
     target = free_register();
@@ -1137,6 +1138,24 @@ module zurna_tb;
         fail($sformatf("first read after the fabric reset got %s 0x%08h from 0x%04h, expected 0x%08h",
                        is_error ? "ERROR" : "OKAY", data, other, reg_shadow[other] & reg_mask(other)));
       $display("cycle %0d: read cut after %0d wait cycles, next read correct", cycle, attempt);
+    end
+
+    // ERROR responses cut by the fabric reset in their first cycle
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      completed = u_ahb.reset_error_count;
+      id = attempt == 0 ? u_ahb.push_read(16'h0008) : u_ahb.push(1'b1, 2'd2, REG_ID, 1'b0, 3'd1, '0, 0);
+      wait (u_ahb.data_phase.id == id);
+      #(0.4 + 1.2 * attempt);
+      hresetn = 1'b0;
+      u_ahb.wait_done(id, is_error, data, is_aborted);
+      repeat (5) @(posedge hclk);
+      #(0.8);
+      hresetn = 1'b1;
+      wait_fabric_left_reset();
+      if (u_ahb.reset_error_count != completed + 1)
+        fail($sformatf("ERROR response %0d was not under way when the fabric reset fell", attempt));
+      reg_expect(other, reg_shadow[other] & reg_mask(other), "first read after an ERROR cut by the fabric reset");
+      $display("cycle %0d: ERROR response cut in its first cycle, second cycle seen", cycle);
     end
 
     // fabric reset while idle, then a write in the first cycle
@@ -1417,7 +1436,7 @@ module zurna_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "sizes", "p1", "timing", "inter": case_name = test_name;
+      "workload", "sizes", "p1", "timing", "inter", "pilots": case_name = test_name;
       "stalls": case_name = "workload";
       "ahb": case_name = "inter";
       "core_reset", "fabric_reset": case_name = "timing";

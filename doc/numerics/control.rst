@@ -274,6 +274,7 @@ pilots boosted to 4/3 at the positions of the case's CP table, a cyclic guard,
 a timing delay, a sampling clock offset, a frequency offset and a little
 noise, quantized to 12 bits at an RMS of 300. The CP table of each size holds
 N/64 positions spread evenly over the active band with a small seeded jitter.
+The pilots case is the exception, with a 16K table and samples of its own.
 Add ``--trace`` to print the loop state after every symbol.
 
 ============  ===================================================================
@@ -289,4 +290,7 @@ timing        a 1K channel 3 samples late and 20 ppm fast, with adj of +1 and -1
               leave the resampler fraction just below 1, then two channels 5
               early and 6 late, and acquisition handed between two channels
 inter         one 8K and one 16K symbol on channels 2 and 5
+pilots        two 16K symbols on channel 0, each four full-scale samples a
+              quarter symbol apart, and a 16K CP table on bins 0 and 1 modulo
+              4 that makes the lower pilot sum exactly (2\ :sup:`22`, 0)
 ============  ===================================================================

@@ -109,9 +109,11 @@ Closed:
 
 - specification, interface, integration notes, numerics of every unit and
   the review table (`doc/`)
-- bit-exact model, full-size RTL of every unit, a testbench of nine runs that
-  passes on the RTL and on the synthesized and final netlists (gate-level),
-  the mutant check, and coverage (98.8% of lines, 97.9% of branches) in CI
+- bit-exact model, full-size RTL of every unit, a testbench of ten runs that
+  passes on the RTL, the mutant check, and coverage (98.8% of lines, 97.9% of
+  branches) in CI. The gate-level runs on the synthesized and final netlists
+  passed before the `pilots` run and the cut ERROR responses of
+  `fabric_reset` were added, and have not been repeated since
 - the full flow at full size from `make signoff` (r14 to r17): placement,
   scan stitching (16 chains of 1,333 or 1,334 flops, one lock-up latch),
   ordered again by clock group after the tree, clock gates hoisted and
