@@ -169,49 +169,51 @@ read_sdc flow/constraints/func.sdc
 eco_step "last setup repair" {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose}
 
-# Route what the repair changed
-set open_nets [nets_without_wires]
-puts "eco: $open_nets nets to route again"
-if {$open_nets > 0} {
-  refresh_global_routes
-  check_placement -verbose
-  global_route -end_incremental
-  # Take the wires off every signal net and route the whole block again
-  # A detailed router started on routed nets routes them all again and, in
-  # r17, wrote them back without the M2 patches that it had added in the first
-  # route: 247,557 patches in 5_2_route.odb, 851 in 5_3_eco.odb, 48,248 V1 and
-  # V2 cuts stacked on no more M2 than the cut's enclosure. Sign-off found
-  # 42,837 V1.M2.EN.2 markers, M2 and M3 corner spacing markers and 16 M2
-  # stubs missing from the GDS, where r16, routed once, had none. With no
-  # wires left, the second route is a first route on the repaired netlist.
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+# Route the whole block again
+# extract_parasitics orders every wire of the block anew and drops the M2
+# patches that the detailed router added for minimum area and via enclosure:
+# 247,557 patches in r17's 5_2_route.odb, 851 after one extraction, leaving
+# 48,248 V1 and V2 cuts stacked on no more M2 than the cut's enclosure.
+# r17's 5_3_eco.odb, written after an extraction, gave sign-off 42,837
+# V1.M2.EN.2 markers, M2 and M3 corner spacing markers and 16 M2 stubs
+# missing from the GDS. r16, whose final database was written before any
+# extraction, had none. The extraction above has reordered the first
+# route's wires, so they all come off and the block is routed again from
+# the updated global routes, and the database is written before the next
+# extraction.
+puts "eco: [nets_without_wires] nets without wires after the repair"
+refresh_global_routes
+check_placement -verbose
+global_route -end_incremental
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  puts "eco: wires taken off $cleared nets, routing the block again"
-  set eco_drc_report $flow_build/reports/5_3_eco_drc.rpt
-  detailed_route -output_drc $eco_drc_report -output_maze $flow_build/reports/5_3_eco_maze.log \
-    -or_seed 1 -drc_report_iter_step 10 -verbose 1
-  set violations 0
-  if {[file exists $eco_drc_report]} {
-    set handle [open $eco_drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-  }
-  puts "eco: $violations violations left in $eco_drc_report"
-  set out [open $flow_build/reports/5_3_eco_drc_count.txt w]
-  puts $out "router_violations $violations"
-  close $out
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
-  }
-} else {
-  global_route -end_incremental
-  file copy -force $flow_build/reports/5_2_route_drc_count.txt $flow_build/reports/5_3_eco_drc_count.txt
 }
+puts "eco: wires taken off $cleared nets, routing the block again"
+set eco_drc_report $flow_build/reports/5_3_eco_drc.rpt
+detailed_route -output_drc $eco_drc_report -output_maze $flow_build/reports/5_3_eco_maze.log \
+  -or_seed 1 -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $eco_drc_report]} {
+  set handle [open $eco_drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco: $violations violations left in $eco_drc_report"
+set out [open $flow_build/reports/5_3_eco_drc_count.txt w]
+puts $out "router_violations $violations"
+close $out
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set out [open $flow_build/reports/5_3_eco_steps.txt w]
+puts $out "steps_given_up [llength $eco_skipped]"
+foreach step $eco_skipped { puts $out $step }
+close $out
+write_db $flow_build/5_3_eco.odb
 
 # Report on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -221,10 +223,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_build/5_3_eco.spef
 }
 report_slack 5_3_eco
-set out [open $flow_build/reports/5_3_eco_steps.txt w]
-puts $out "steps_given_up [llength $eco_skipped]"
-foreach step $eco_skipped { puts $out $step }
-close $out
-
-write_db $flow_build/5_3_eco.odb
 stage_done eco $eco_start
