@@ -5,40 +5,44 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Slack is at SS in func with placement parasitics unless the stage
 says otherwise. The record of each run follows the table.
 
-====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
-run   commit       stage         WNS (ps)  TNS (ps)    hold   overflow  DRC    std um2      record
-====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
-r01   before       synthesis     n/a       n/a         n/a    n/a       n/a    21,824       :doc:`r01_first_synthesis`
+====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
+run   commit       stage           WNS (ps)  TNS (ps)    hold     overflow  DRC    std um2      record
+====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
+r01   before       synthesis       n/a       n/a         n/a      n/a       n/a    21,824       :doc:`r01_first_synthesis`
       880ee4c
-r02   before       placement     -161.8    -2,992.4    not    n/a       n/a    24,291       :doc:`r02_first_placement`
-      880ee4c                                          run
-r03   880ee4c      mutants       n/a       n/a         n/a    n/a       n/a    n/a          :doc:`r03_mutant_reading`
-r04   3f935e5      power grid    n/a       n/a         n/a    n/a       n/a    18,773       :doc:`r04_narrowed_placement`
-                   (failed)                                                    (synthesis)
-r04   853da8c      placement     -86.9     -1,192.2    not    n/a       n/a    20,637       :doc:`r04_narrowed_placement`
-                                                       run
-r05   8b7a71c      placement     +18.5     0           not    n/a       n/a    19,580       :doc:`r05_met_placement`
-                                                       run
-r06   cf20c48      mutants       n/a       n/a         n/a    n/a       n/a    n/a          :doc:`r06_mutants`
-r11   r02 data-    clock tree    -241.8    -13,902.1   -458.5 n/a       n/a    n/a          :doc:`r11_clock_tree`
-      base                                             (SS)
-r12   r02 data-    global route  -303.8    -29,879.1   -164.4 0         n/a    n/a          :doc:`r12_global_route`
-      base                                             (FF)
-r13   r05 data-    clock tree    -94.2     -3,900      -216.5 n/a       n/a    n/a          :doc:`r13_clock_tree_options`
-      base         (no repair)                         (SS)
-r14   6ba544c to   routed,       -302.5    -3,037      -146.2 0         0      19,582       :doc:`r14_first_full_pass`
-      238f27a      sign-off                            (shift
-                   (SS, signoff)                       SS)                  (placed)
-r15   a7f83ee to   routed,       +8.9      0           -284.7 0         0      19,594       :doc:`r15_balanced_tree`
-      286b264      sign-off                            (shift
-                   (SS, signoff)                       SS)                  (placed)
-r16   286b264 to   routed,       -604.3    -65,010     -3.2   0         0      19,593       :doc:`r16_hold_buffer_tree`
-      2db76f5      sign-off                            (FF)                 (placed)
+r02   before       placement       -161.8    -2,992.4    not      n/a       n/a    24,291       :doc:`r02_first_placement`
+      880ee4c                                            run
+r03   880ee4c      mutants         n/a       n/a         n/a      n/a       n/a    n/a          :doc:`r03_mutant_reading`
+r04   3f935e5      power grid      n/a       n/a         n/a      n/a       n/a    18,773       :doc:`r04_narrowed_placement`
+                   (failed)                                                        (synthesis)
+r04   853da8c      placement       -86.9     -1,192.2    not      n/a       n/a    20,637       :doc:`r04_narrowed_placement`
+                                                         run
+r05   8b7a71c      placement       +18.5     0           not      n/a       n/a    19,580       :doc:`r05_met_placement`
+                                                         run
+r06   cf20c48      mutants         n/a       n/a         n/a      n/a       n/a    n/a          :doc:`r06_mutants`
+r11   r02 data-    clock tree      -241.8    -13,902.1   -458.5   n/a       n/a    n/a          :doc:`r11_clock_tree`
+      base                                               (SS)
+r12   r02 data-    global route    -303.8    -29,879.1   -164.4   0         n/a    n/a          :doc:`r12_global_route`
+      base                                               (FF)
+r13   r05 data-    clock tree      -94.2     -3,900      -216.5   n/a       n/a    n/a          :doc:`r13_clock_tree_options`
+      base         (no repair)                           (SS)
+r14   6ba544c to   routed,         -302.5    -3,037      -146.2   0         0      19,582       :doc:`r14_first_full_pass`
+      238f27a      sign-off                              (shift
+                   (SS, signoff)                         SS)                       (placed)
+r15   a7f83ee to   routed,         +8.9      0           -284.7   0         0      19,594       :doc:`r15_balanced_tree`
+      286b264      sign-off                              (shift
+                   (SS, signoff)                         SS)                       (placed)
+r16   286b264 to   routed,         -604.3    -65,010     -3.2     0         0      19,593       :doc:`r16_hold_buffer_tree`
+      2db76f5      sign-off                              (FF)                      (placed)
                    (SS, signoff)
-r17   b4ef837 to   routed,       -9.0      -9.0        +2.3   0         0      19,593       :doc:`r17_chain_order`
-      7916482      sign-off                            (FF)                 (placed)
+r17   b4ef837 to   routed,         -9.0      -9.0        +2.3     0         0      19,593       :doc:`r17_chain_order`
+      7916482      sign-off                              (FF)                      (placed)
                    (SS, signoff)
-====  ===========  ============  ========  ==========  =====  ========  =====  ===========  ==================
+r18   b0cf3e5,     repair on       +5.0      0           +2.4     0         0      19,593       :doc:`r18_eco_reroute`
+      r17 data-    r17's wires,                          (FF)                      (placed)
+      base         sign-off
+                   (SS, eco)
+====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
    :hidden:
@@ -56,3 +60,4 @@ r17   b4ef837 to   routed,       -9.0      -9.0        +2.3   0         0      1
    r15_balanced_tree
    r16_hold_buffer_tree
    r17_chain_order
+   r18_eco_reroute

@@ -1,5 +1,5 @@
 r17: chains ordered by clock group, the aligned hclk tree and the post-route repair
-==================================================================================
+===================================================================================
 
 The fourth full pass, from an empty build folder. Its changes against r16,
 each from one of r16's sign-off findings:
@@ -159,7 +159,10 @@ RSZ-0074 and no step given up (``5_3_eco_steps.txt``)::
   eco: 321 nets to route again
 
 The second detailed route took the 321 nets from 1,256 violations to 0 in
-five iterations (824,202 um of wire, 1,498,384 vias). The whole step took
+five iterations (824,202 um of wire, 1,498,384 vias). Note added with r18:
+the M2 patches that r17's final database lacked (below) were dropped before
+this route, by ``extract_parasitics``, which orders every wire of the block
+anew; neither route dropped them (``r18_eco_reroute``). The whole step took
 57.3 minutes. The alignment stopped between the steps of whole cells, 47.7
 ps late at SS, where an HB3xp67 in place of one HB4xp67 would have met both
 corners; the step that changes a cell is committed since (8f99c2a), not yet
@@ -218,7 +221,9 @@ without the grid and rtl rows.
   windows: V1.M2.EN.2 (enclosure of V1 by M2 on one side, 42,837),
   M3.S.6 (3,029), M2.S.6 (412), V1.S.3 (9) and M4.S.2 (4). They are spread
   over the whole core. The router found no violation. The cause is not
-  found; the GDS stream of short segments is the first suspect.
+  found; the GDS stream of short segments is the first suspect. (Note added
+  with r18: the cause is the extraction in the repair stage, which drops the
+  router's M2 patches; see ``r18_eco_reroute``.)
 * rtl: 2,820 of 21,313 registers and ``u_p1.u_lag0.u_macro/we_in`` differ,
   as in r16, after 3,490 s. A probe of r16's netlists found that the check's
   search for registers that synthesis merged or renamed stops after 30
