@@ -9,26 +9,25 @@ correlation, takes a two-pass FFT of 1K to 32K points, writes the carriers
 back and updates the channel's timing and frequency loops from its continual
 pilots.
 
-![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r17_layout.png)
+![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r19_layout.png)
 
-The block is **not signed off**. Run r17, the fourth full pass, took it from
-an empty build folder through synthesis, scan stitching, placement, clock
-trees, routing (no router violation), the repair on the routed wires, fill
-and GDS, and a whole `signoff run` with `--record` in both modes at SS, TT
-and FF. Its chains are ordered by clock group after the tree, which cut the
-hold buffers of the tree stage from 13,231 to 4,820, and its `hclk` tree is
-delayed to the `clk` latency, so that the shift-mode hold repair no longer
-lengthens the `zo_cdc` crossing: setup on the crossing, which r16 missed by
-604.3 ps, is met, and hold is met in both modes at every corner. The repair
-after detailed routing ran to its end for the first time. One functional
-endpoint misses setup by 9.0 ps at SS, 56 pins miss the slew limit at FF,
-and the GDS lacks 16 short M2 wire stubs of the database, which fails LVS,
-while DRC finds five rules broken that r16 did not break. The `rtl` check
-fails as in r16, on a time limit of the check itself (below). The verdict of
-r17 was not yet given when this was written: the run had reported 29 of its checks (20 passed, 3 not applicable, rtl, lvs and drc failed, slack and electrical open, and ir failed only on its r16 pending row, which the list no longer holds) and was still running routing. Each failing check is below and in `signoff/pending`.
-Every figure names the run in `runs/` that made it; r17 ran at the commits
-that `runs/r17_chain_order.rst` names (b4ef837 to 7916482), r16 and r15 on
-earlier commits.
+The block is **not signed off**. Run r19 took commit 67fc275 from an empty
+build folder through synthesis, scan stitching, placement, clock trees,
+routing, the repair on the routed wires, fill, GDS and the views, and ran a
+whole `signoff run --record`: **SIGNOFF FAIL, 26 checks passed; slack and
+rtl failed**. DRC and LVS pass (they failed in r17 and r18, whose repair
+stage wrote its database after `extract_parasitics` had dropped the router's
+M2 patches); electrical (no slew or capacitance miss), IR, routing, gate-level
+simulation, mutants, coverage and equivalence pass. Setup in func misses by
+**3.9 ps at SS on one of 44,961 endpoints** (`u_mem_rd/u_main/read_index[3]`
+to `u_mem_rd/ms_q[0]`); hold is met in both modes at every corner. The `rtl`
+check fails on its own 30-minute search limit (2,820 registers, a tool fault
+listed since r16). The project's own checks on r19's final database pass:
+clock balance (+21.4 ps at SS, -18.7 ps at FF), loops, scan shift through
+all 16 chains, SLVT share 11.6%, utilization 53.9%. Clock skew (clk 91.6 ps
+at SS, insertion up to 432.8 ps) misses the plan's 35 ps and 300 ps. See
+`runs/r19_clean_rebuild.rst`; the targets table below still gives r17's
+figures where r19 did not replace them, each naming its run.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
