@@ -42,10 +42,10 @@ r18   b0cf3e5,     repair on       +5.0      0           +2.4     0         0   
       r17 data-    r17's wires,                          (FF)                      (placed)
       base         sign-off
                    (SS, eco)
-====  ===========  ==============  ========  ==========  =======  ========  =r19   67fc275      empty build   -3.9      -3.9        +0.1     0         0      19,593       :doc:`r19_clean_rebuild`
+r19   67fc275      empty build     -3.9      -3.9        +0.1     0         0      19,593       :doc:`r19_clean_rebuild`
                    to sign-off                           (FF)                      (placed)
                    (SS, signoff)
-====  ===========  ==================
+====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
    :hidden:
