@@ -134,32 +134,27 @@ Closed:
   placement, parasitics, corners and the netlist structure and crossings
   with their listed exceptions (r17)
 
-Open (listed in `signoff/pending`, figures of r17):
+Open (listed in `signoff/pending`, figures of r19 unless named):
 
-- one functional endpoint misses setup by 9.0 ps at SS
-  (`u_mem_rd/u_main/read_index[2]` to `u_mem_rd/ms_q[0]`); the post-route
-  setup repair, sizing only, left it
-- slew, 7 pins at SS, 35 at TT and 56 at FF, all behind a few drivers in
-  `u_resamp/u_farrow_i`; the last design repair after routing found only 2
-  nets to repair, and the misses at FF, which exceed those at SS, are not
-  yet explained
-- LVS and DRC: the GDS lacks 16 short M2 wire stubs of the database, and DRC
-  finds five rules broken that stock blocks never break (V1.M2.EN.2 42,837
-  times in the sampled windows). KLayout's DEF reader warned about wires with
-  short end segments; reading paths joined removed the warnings but failed
-  the keep-out check, so it is not used. The cause is not yet found
+- one functional endpoint misses setup by 3.9 ps at SS
+  (`u_mem_rd/u_main/read_index[3]` to `u_mem_rd/ms_q[0]`, as in r17); the
+  last setup repair after routing, sizing only, did not reach it
 - the `rtl` check of the whole run stops its search at a fixed 30 minutes
-  and fails (tool fault); the same check run alone passes, and stands in
-- the `hclk` tree ends 48.0 ps behind `clk` at SS with extracted wires
-  against the 40 ps of the balance check: the alignment after routing
-  stopped between whole cells. A step that changes the cell next to the
-  port is committed (8f99c2a), not yet run in the flow
-- clock skew, 76.9 ps on `clk` at SS with extracted wires against the
-  plan's 35 ps, and insertion up to 419.7 ps against 300 ps
+  and fails (tool fault, 2,820 registers); run alone on r17's final database
+  it passed, which stands in; it was not run alone on r19
+- clock skew, 91.6 ps on `clk` at SS with extracted wires against the
+  plan's 35 ps, and insertion up to 432.8 ps against 300 ps; no attempt at
+  these plan targets has been made yet
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
-- the whole run of r17 had not yet reported routing, nor its verdict, when
-  this was written
+- the bench takes 84 s in r19's run against the 40 s that sign-off advises,
+  and CI took 28 minutes on 67fc275 against its 20-minute aim
+- the P1 done flag mutant survives (no port shows it); release 1.0 is not
+  declared
+
+Closed since r17: DRC and LVS (r19 pass), slew and capacitance (r18, r19
+electrical pass), the `hclk` to `clk` balance (r19 own check passes), the
+IR check (r19 passes). The lists above this one still carry r17 wording.
 
 RTL freeze is declared at the RTL of commit cf20c48 (see `doc/plan.rst`,
 RTL freeze): no run from r14 to r17 called for an RTL change. The r14
