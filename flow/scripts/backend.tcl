@@ -20,6 +20,36 @@ proc stage_setup {} {
   set_wire_rc -clock -layer M5
 }
 
+# Threshold flavour of the clock network
+# The tree buffers, the clock gates that the flow clones and the leaf
+# drivers of the balancing step take this flavour; the delay cells of the
+# balancing and alignment steps stay LVT, which gives more delay a cell.
+# CLOCK_VT overrides it for an attempt (L or SL).
+set clock_vt [expr {[info exists ::env(CLOCK_VT)] ? $::env(CLOCK_VT) : "SL"}]
+proc clock_cell {name} {
+  global clock_vt
+  return ${name}_ASAP7_75t_$clock_vt
+}
+
+# Hold the clock tree's buffers from later repair
+# In r20 the setup repair at global route sized one root-to-leaf branch of
+# the clk tree (8 buffers) to SLVT, which put the 8,000 flops below it 40 ps
+# ahead of the rest: skew rose from 47.0 ps after the tree to 91.6 ps
+# extracted. The clock gates stay free, so that repair can still buffer
+# their enables; they are in the list of cells to avoid, so no repair sizes
+# them.
+proc hold_clock_tree {} {
+  set held 0
+  foreach inst [clock_network_insts] {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "hold_clock_tree: $held clock buffers held from repair"
+  return $held
+}
+
 # Setup and hold at each corner, in ps
 proc report_slack {stage} {
   global flow_build

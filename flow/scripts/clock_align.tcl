@@ -19,6 +19,47 @@ proc mean_latency {clock {corner slow}} {
   return [expr {$count > 0 ? 1e12 * $sum / $count : 0.0}]
 }
 
+# Take the delay cells between the hclk port and its tree off
+# Each cell next to the port goes, and its loads move to the port net,
+# until the port drives something else. Returns the count of cells taken off.
+proc strip_fabric_delay {port_net} {
+  set removed 0
+  while {1} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![string match "hclk_delay_*" [$cell getName]]} break
+    set delayed [[$cell findITerm Y] getNet]
+    set next {}
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isInputSignal]} { lappend next $iterm }
+    }
+    set held {}
+    foreach iterm $next {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    puts "align_fabric_clock: [$cell getName] ([[$cell getMaster] getName]) taken off to build the chain again"
+    foreach iterm $next {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    foreach inst $held { $inst setDoNotTouch 1 }
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+    incr removed
+  }
+  if {$removed > 0} { est::estimate_parasitic_net [get_nets [$port_net getName]] }
+  return $removed
+}
+
 # Delay the hclk tree to the clk latency
 # In the shift mode both clock ports carry one tester clock, so a tree that
 # lies ahead of the other puts hold misses on every crossing path. Hold
@@ -32,19 +73,37 @@ proc mean_latency {clock {corner slow}} {
 # parasitics, they made each cell look 15 ps short at SS, and r17's tree
 # ended 56.5 ps late, while a full estimate takes 90 s a step and after
 # routing would replace the extracted wires.
-proc align_fabric_clock {} {
+#
+# With symmetric set, the chain is first taken off and built again of
+# HB1xp67 cells alone. HB4xp67 is 17 ps slower to fall than to rise at SS
+# (56.1 against 73.5 ps into 0.72 fF, from the kit's SS Liberty), HB3xp67 11
+# and HB2xp67 6, against 1.2 ps for HB1xp67, so a chain of five HB4xp67 put
+# the falling edge 85 ps after the rising one. The scan lockup latch on
+# hclk opens on the falling edge, and in r21's tree stage it lay at 514.3 ps
+# against 403.7 to 430.0 ps for the rest of hclk. The tree stage keeps the
+# longer cells, which reach the aim in fewer steps on estimated wires; the
+# repair after routing, whose new routes follow in any case, builds the
+# chain again.
+proc align_fabric_clock {{symmetric 0}} {
   set block [ord::get_db_block]
   set tolerance {slow 40.0 fast 25.0}
   # Delay of each cell ahead of the root at SS and FF, in ps
-  set cells {
-    HB4xp67_ASAP7_75t_L {60.0 33.0}
-    HB3xp67_ASAP7_75t_L {48.0 27.0}
-    HB2xp67_ASAP7_75t_L {36.0 20.0}
-    HB1xp67_ASAP7_75t_L {24.0 13.0}
+  if {$symmetric} {
+    set cells {HB1xp67_ASAP7_75t_L {24.0 13.0}}
+    set steps 30
+  } else {
+    set cells {
+      HB4xp67_ASAP7_75t_L {60.0 33.0}
+      HB3xp67_ASAP7_75t_L {48.0 27.0}
+      HB2xp67_ASAP7_75t_L {36.0 20.0}
+      HB1xp67_ASAP7_75t_L {24.0 13.0}
+    }
+    set steps 12
   }
   set port_net [[$block findBTerm hclk] getNet]
   set changes 0
-  for {set step 0} {$step < 12} {incr step} {
+  if {$symmetric} { incr changes [strip_fabric_delay $port_net] }
+  for {set step 0} {$step < $steps} {incr step} {
     sta::worst_slack_cmd max
     set gaps {}
     foreach corner {slow fast} {

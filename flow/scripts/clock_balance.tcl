@@ -16,7 +16,7 @@
 
 set balance_rounds 3
 set balance_tolerance 6.0
-set leaf_driver_cell BUFx6f_ASAP7_75t_L
+set leaf_driver_cell [clock_cell BUFx6f]
 set leaf_driver_delay 19.0
 # Delay of each cell into a light load at SS, in ps, longest first
 set delay_cells {HB4xp67_ASAP7_75t_L 55.0 HB3xp67_ASAP7_75t_L 43.0 HB2xp67_ASAP7_75t_L 31.0 HB1xp67_ASAP7_75t_L 21.0}

@@ -10,7 +10,7 @@
 # the same enable as before.
 
 set clock_gate_group 16
-set clock_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set clock_gate_master [[ord::get_db] findMaster [clock_cell ICGx3]]
 set clock_gate_span [expr {30 * [[ord::get_db_block] getDefUnits]}]
 set enable_master [[ord::get_db] findMaster OA21x2_ASAP7_75t_L]
 set block [ord::get_db_block]

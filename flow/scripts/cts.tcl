@@ -28,18 +28,29 @@ estimate_parasitics -placement
 repair_design -verbose
 
 # Build the trees
-# Every clock buffer is an LVT BUFx12f, the flavour of the flops. The tree gets
-# no non-default rule, because repair_timing after it can stop at ODB-0445
+# Every clock buffer is a BUFx12f under a BUFx16f root, in the flavour of
+# clock_cell (backend.tcl): SLVT since r21. On r20's placement the SLVT
+# tree (with SLVT clock gates and leaf drivers) put the latest group of
+# flops at 378.7 ps at SS before balancing, against 403.7 ps in LVT; a tree
+# of BUFx16f under a BUFx24 root gave 393.2 ps, and that tree with clusters
+# of 30 sinks within 60 um, one level fewer, 444.2 ps (runs/r21). The tree
+# gets no non-default rule, because repair_timing after it can stop at ODB-0445
 # with one. Dummy loads stay out, because the builder finds no master for its
 # dummy inverter in this database (CTS-0118). Trees are built on the root
 # nets alone, so each clone gate drives its flops directly. The builder's
 # own balancing of gates is off, since it put chains of delay buffers ahead
 # of the register tree and every flop near 720 ps (r13). The balancing step
 # below aligns gated and ungated flops instead.
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+# CTS_TREE_BUFFERS, CTS_ROOT_BUFFER and CTS_EXTRA_ARGS override the cells
+# and settings for an attempt.
+set clock_buffers [expr {[info exists ::env(CTS_TREE_BUFFERS)] ? $::env(CTS_TREE_BUFFERS) : [clock_cell BUFx12f]}]
+set root_buffer [expr {[info exists ::env(CTS_ROOT_BUFFER)] ? $::env(CTS_ROOT_BUFFER) : [clock_cell BUFx16f]}]
+set cts_extra_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : {}}]
+puts "cts: tree buffers $clock_buffers, root $root_buffer, extra settings {$cts_extra_args}"
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -clk_nets {clk hclk} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -clk_nets {clk hclk} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay \
+  {*}$cts_extra_args
 puts "cts: trees built"
 
 # Find the leaf nets below a clock net that clock flops or clock gates
@@ -96,7 +107,7 @@ foreach {iterm net} $sram_clocks {
   $iterm connect $best
   set name [[$iterm getInst] getName]
   set pin [get_pins [string map {\\ ""} $name]/clk]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [string map {\\ ""} [$best getName]]] \
+  insert_buffer -buffer_cell [clock_cell BUFx12f] -net [get_nets [string map {\\ ""} [$best getName]]] \
     -load_pins $pin -location [list [expr {$x / $um - 3.0}] [expr {$y / $um}]] \
     -buffer_name [string map {/ _} ${name}]_clock -net_name [string map {/ _} ${name}]_clock_net
   puts [format "cts: %s on %s through its own buffer, leaf driver %.1f um away" $name [$best getName] \
@@ -169,5 +180,6 @@ read_sdc flow/constraints/func.sdc
 estimate_parasitics -placement
 report_slack 4_cts
 
+hold_clock_tree
 write_db $flow_build/4_cts.odb
 stage_done cts $start

@@ -137,8 +137,10 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   remove_buffers {*}[dict values $crossing_buffers]
 }
 
+# The delay chain ahead of the hclk tree is built again of HB1xp67 cells,
+# whose rise and fall agree (see clock_align.tcl).
 source flow/scripts/clock_align.tcl
-align_fabric_clock
+align_fabric_clock 1
 
 # Repair hold in the repair constraint, then in the shift mode
 # The margin is smaller than at global route, since these are the extracted
