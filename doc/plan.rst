@@ -140,7 +140,11 @@ clock and times every crossing path for hold. The two means must agree within
 40 ps at SS and 25 ps at FF, a little over half the delay of one HB4xp67 at
 each corner (about 60 and 33 ps ahead of the root). The cells of the clock network
 are then held in place, so that later legalization does not move them away
-from their loads.
+from their loads, and the tree's buffers are kept from later repair. The
+tree's buffers, the gates' clones and the leaf drivers are SLVT (r21), and
+after routing the ``hclk`` delay chain is built of HB1xp67 cells, whose
+rising and falling edges agree, since the ``hclk`` lock-up latch opens on
+the falling edge.
 
 Constraints and corners
 -----------------------

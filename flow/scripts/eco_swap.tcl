@@ -89,6 +89,10 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco_swap: round $round, [llength $misses] endpoints under the setup margin"
   if {[llength $misses] == 0} break
   set setup_left {}
+  # Read every path before the first swap: a swap brings a new timing
+  # update, which frees the path ends found before it (r21: the second
+  # endpoint's path end aborted OpenROAD in sta::Properties::getProperty).
+  set work {}
   foreach path_end $misses {
     set endpoint [get_property $path_end endpoint]
     set endpoint_name [get_full_name $endpoint]
@@ -110,6 +114,9 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set last $arrival
     }
+    lappend work $endpoint $endpoint_name $candidates
+  }
+  foreach {endpoint endpoint_name candidates} $work {
     set slack [endpoint_setup $endpoint]
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       if {$slack >= $swap_setup_margin} break
