@@ -264,6 +264,78 @@ proc worst_slack {kind args} {
   return $worst
 }
 
+# Speed the hclk delay chain for shift hold and the tree balance
+# In the shift mode hclk and clk are one tester clock, so the paths from the
+# clk half of u_cdc into the AHB registers, and the scan input into u_cdc,
+# see the hclk tree's lateness as lost hold. The repair aligns the trees on
+# estimated wires; r21's chain of HB1xp67 cells came out 65.9 ps later than
+# clk at SS once routed (3.9 ps earlier at FF), where the balance check
+# allows 40 and 25 ps, and 16 shift paths missed hold by up to 22.3 ps at
+# SS. Here the chain's cells are swapped to SLVT one at a time from the port
+# while shift hold misses or the gaps lie outside 90% of the check's
+# tolerances (the check reads the mean over every register, this step a
+# sample of 300, and r21's first pass stopped at -39.4 ps at SS). A swap is
+# kept if it improves the one that is out (worst shift hold over both
+# corners, or the larger of the two gaps against its tolerance) and makes
+# neither worse past its limit.
+source flow/scripts/clock_align.tcl
+proc fabric_score {} {
+  sta::worst_slack_cmd max
+  set slow [expr {[mean_latency clk slow] - [mean_latency hclk slow]}]
+  set fast [expr {[mean_latency clk fast] - [mean_latency hclk fast]}]
+  return [list [expr {max(abs($slow) / 40.0, abs($fast) / 25.0)}] \
+    [format "clk - hclk %.1f ps at SS, %.1f ps at FF" $slow $fast]]
+}
+proc fabric_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm hclk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match "hclk_delay_*" [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+proc swap_held {inst master_name} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  $inst setDoNotTouch $held
+}
+set chain_swaps {}
+read_shift_repair_sdc
+set chain_hold [worst_slack min]
+lassign [fabric_score] chain_score chain_gaps
+puts [format "eco_swap: shift hold %.1f ps before the hclk chain swaps, %s" $chain_hold $chain_gaps]
+foreach inst [fabric_chain] {
+  if {$chain_hold >= 0 && $chain_score <= 0.9} break
+  set old [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $old]} continue
+  set new [string map {_ASAP7_75t_L _ASAP7_75t_SL} $old]
+  swap_held $inst $new
+  set hold [worst_slack min]
+  lassign [fabric_score] score gaps
+  set better [expr {($chain_hold < 0 && $hold > $chain_hold + 0.1) || ($chain_score > 0.9 && $score < $chain_score)}]
+  set no_worse [expr {$hold >= min($chain_hold, 0.0) && $score <= max($chain_score, 0.9)}]
+  if {$better && $no_worse} {
+    puts [format "eco_swap: hclk chain %s %s to %s, shift hold %.1f to %.1f ps, %s" [$inst getName] $old $new \
+      $chain_hold $hold $gaps]
+    lappend chain_swaps [format "%s %s -> %s, shift hold %.1f to %.1f ps, %s" [$inst getName] $old $new \
+      $chain_hold $hold $gaps]
+    set chain_hold $hold
+    set chain_score $score
+  } else {
+    swap_held $inst $old
+    puts [format "eco_swap: hclk chain %s to %s gives shift hold %.1f ps, %s, undone" [$inst getName] $new $hold $gaps]
+    break
+  }
+}
+
 set clock_swaps {}
 set clock_swaps_undone 0
 foreach mode {func shift} {
@@ -275,15 +347,18 @@ foreach mode {func shift} {
   read_extracted
   set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
   puts "eco_swap: [llength $misses] hold misses in $mode"
+  # Read every path end before the first swap, which frees them (see above).
+  set work {}
   foreach path_end $misses {
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    set clock_pin [get_property $path_end endpoint_clock_pin]
+    lappend work [get_full_name [get_property $path_end endpoint]] [get_property $path_end endpoint_clock_pin] \
+      [get_property $path_end slack]
+  }
+  foreach {endpoint clock_pin before_hold} $work {
     if {$clock_pin eq ""} {
       puts "eco_swap: $mode hold miss at $endpoint has no clock pin, left"
       continue
     }
     set register [get_cells -of_objects $clock_pin]
-    set before_hold [get_property $path_end slack]
     set before_setup [expr {min([worst_slack max -to $register], [worst_slack max -from $register])}]
     set before_out_hold [worst_slack min -from $register]
     set changed {}
@@ -319,6 +394,10 @@ foreach mode {func shift} {
       read_extracted
     }
   }
+}
+puts $out "hclk_chain_swaps [llength $chain_swaps]"
+foreach line $chain_swaps {
+  puts $out "hclk_chain $line"
 }
 puts $out "clock_swaps_kept [llength $clock_swaps]"
 puts $out "clock_swaps_undone $clock_swaps_undone"
