@@ -43,7 +43,7 @@ if [ ! -s "$BUILD/cells.v" ]; then
 fi
 
 # Check that every cell of the netlist has a model
-MODELS="$BUILD/cells.v $ROOT/tb/models/ICGx1_ASAP7_75t_L.v $ROOT/tb/models/ICGx3_ASAP7_75t_L.v $ROOT/tb/models/fakeram_256x128.v $ROOT/tb/models/fakeram_256x64.v"
+MODELS="$BUILD/cells.v $ROOT/tb/models/ICGx1_ASAP7_75t_L.v $ROOT/tb/models/ICGx3_ASAP7_75t_L.v $ROOT/tb/models/ICGx3_ASAP7_75t_SL.v $ROOT/tb/models/fakeram_256x128.v $ROOT/tb/models/fakeram_256x64.v"
 sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $MODELS | sort -u > "$BUILD/modelled.txt"
 sed -n 's/^ \([A-Za-z][A-Za-z0-9_]*\) .*(.*/\1/p' "$NETLIST" | sort -u | comm -23 - "$BUILD/modelled.txt" > "$BUILD/unmodelled.txt"
 if [ -s "$BUILD/unmodelled.txt" ]; then
