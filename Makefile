@@ -5,7 +5,10 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/zurna_ofe.toml
 # cores of the whole sign-off run; add --record to write runs/signoff.csv
-SIGNOFF_FLAGS ?= -j 10
+# The rtl check's search stops at 30 minutes of wall clock: at 10 cores with
+# other work beside it that ran out (r19, r20), at 15 cores on an otherwise
+# idle machine it passed (r21). Run it alone on the machine.
+SIGNOFF_FLAGS ?= -j 15
 
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -8,9 +8,10 @@ on the north and east edges. This page gives what you must provide around it
 and the views that you place and time it with. The ports and registers
 themselves are given in :doc:`interface`.
 
-The figures come from run r20, a rebuild from an empty build folder at
-commit be0428f through the whole sign-off run, and each one names its
-source; where r20 did not give a figure, the older run is named. Take the
+The figures come from run r21, which rebuilt r20's placement (an empty
+build at commit be0428f) from the clock trees on and passed the whole
+sign-off run, and each one names its source; where r21 did not give a
+figure, the older run is named. Take the
 block's state from the README (Status): use these views for floorplanning
 and chip timing, and take the views of the released run for tape-out.
 
@@ -81,11 +82,12 @@ workload's power with 3 mW added for each of the eight SRAM macros, so allow
 3 mW for each SRAM in the supply plan as well. Plan the chip's grid and
 package so that the supply at the block's pins leaves the block its own 3%.
 
-The block's own static drop in r20's sign-off was 9.47 mV (1.35%) on
-``VDD`` and 8.87 mV (1.27%) on ``VSS``, under half of its 3% share, with
-every cell's supply pins on their nets (the grid check passes 7 of 7). The
-power at TT is 56.2 mW, 13.6 mW of it in the clock network and 1.4 mW
-leakage (r20 sign-off).
+The block's own static drop in r21's sign-off was 10.9 mV (1.55%) on
+``VDD`` and 12.8 mV (1.83%) on ``VSS``, both at an SLVT clock tree buffer
+in the east half, under two thirds of its 3% share, with every cell's
+supply pins on their nets (the grid check passes 7 of 7). The power at TT
+is 59.7 mW, 17.1 mW of it in the clock network and 1.5 mW leakage (r21
+sign-off; r20's LVT tree: 56.2 mW and 13.6 mW).
 
 Clocks
 ------
@@ -93,45 +95,46 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous in functional use. ``clk`` enters at
 the middle of the east edge and ``hclk`` beside the AHB pins. The table gives
 their latency from the pin to the register clock pins, midway between early
-and late arrival, with the extracted wires of the r20 final database (r20,
+and late arrival, with the extracted wires of the r21 final database (r21,
 ``clock-report-final``).
 
 =======  ======  =====  ========  =========  ========  =========
 clock    corner  sinks  min (ps)  mean (ps)  max (ps)  skew (ps)
 =======  ======  =====  ========  =========  ========  =========
-clk      SS      21234  340.9     382.3     432.5     91.6
-clk      FF      21234  219.4     240.8     271.7     52.3
-hclk     SS      111    393.3     402.5     487.6     94.3
-hclk     FF      111    216.6     221.3     251.2     34.6
+clk      SS      21234  332.4     367.3     403.1     70.7
+clk      FF      21234  220.3     238.4     261.6     41.3
+hclk     SS      111    393.2     402.4     433.3     40.1
+hclk     FF      111    219.0     224.3     235.1     16.1
 =======  ======  =====  ========  =========  ========  =========
 
 The clock report covers SS and FF only. Balance the chip's tree so that the block's
 clock pin is reached earlier than the chip registers that talk to the block
-by the mean latency, 382.3 ps at SS and 240.8 ps at FF for ``clk``, and
-402.5 ps and 221.3 ps for ``hclk``. Each
+by the mean latency, 367.3 ps at SS and 238.4 ps at FF for ``clk``, and
+402.4 ps and 224.3 ps for ``hclk``. Each
 timing model carries the latency of ``clk`` and ``hclk`` as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip-level
 tree tool can take as the pins' insertion delay, and ``make handoff`` prints
 them for each corner. The skew on ``clk`` is over the plan's 35 ps and the
 insertion delay over its 300 ps, both still open. The flow delays the
 ``hclk`` tree to the ``clk`` latency, and the project's balance check holds
-the two means within 40 ps at SS and 25 ps at FF (r20: ``hclk`` +20.2 ps
-at SS and -19.5 ps at FF against ``clk``).
+the two means within 40 ps at SS and 25 ps at FF (r21: ``hclk`` +35.1 ps
+at SS and -14.1 ps at FF against ``clk``).
 
 The block leaves little hold margin inside, where it was timed with 8 ps of
 hold uncertainty and 5% early and late derate on cells and wires. Worst hold
-slack (r20 sign-off), the same in the functional and the shift mode:
+slack (r21 sign-off):
 
 =======  ========  ========  ========
          SS (ps)   TT (ps)   FF (ps)
 =======  ========  ========  ========
-hold     +7.3      +7.8      +1.1
+func     +17.4     +12.8     +2.5
+shift    +12.5     +12.8     +2.5
 =======  ========  ========  ========
 
-The +1.1 ps at FF is ``u_pilot/word[100]`` into the data input of the SRAM
-``u_pilot/u_cp_pos/u_macro``, whose 50 ps library hold time is typical data
-(see Estimates); at SS and TT the worst is ``u_mem_wr/input_word[249]`` to
-``u_mem_wr/entries[249]``. Flat timing of the chip eats these
+The +2.5 ps at FF is ``u_fft/u_twiddle/cos_fine_high_b[0][13]`` to
+``u_fft/u_twiddle/high_sin_c[0][13]``; at TT the worst is a scan input of
+``u_cdc`` (``u_pilot/stage_b_lane[0]`` to ``u_cdc/h_rdata[25]``), and at SS
+``scan_in[7]`` into ``u_loops/ld_delta[10]``. Flat timing of the chip eats these
 margins first. Keep the hold uncertainty of ``clk`` and ``hclk`` at 8 ps,
 and time with clock reconvergence pessimism removal. Without it, the derate
 on the part of the chip's tree ahead of the block's pin counts against every
@@ -140,13 +143,13 @@ and late, which is more than the whole margin at TT.
 
 At the ports, the budgets allow 0 ps of minimum delay against the block's
 mean register arrival, and the block's port registers lie within 44.4 ps of
-that mean at every corner (r16 sign-off; r20's clocks check passed all 16
-items). With ideal clocks and every port at 0 ps, the models of the r20
-database leave at least 119.2 ps of hold at SS, 83.5 ps at TT and 60.9 ps at
-FF, and 505.5 ps, 532.0 ps and 547.5 ps of setup (r20, ``make handoff``).
-The models give ``clk`` a latency of 307.9 to 420.2 ps at SS, 242.3 to
-322.5 ps at TT and 205.5 to 268.7 ps at FF, and ``hclk`` 361.7 to 417.5 ps,
-259.1 to 296.8 ps and 202.4 to 229.9 ps.
+that mean at every corner (r16 sign-off; r21's clocks check passed all 16
+items). With ideal clocks and every port at 0 ps, the models of the r21
+database leave at least 111.5 ps of hold at SS, 81.4 ps at TT and 59.5 ps at
+FF, and 510.5 ps, 529.1 ps and 546.3 ps of setup (r21, ``make handoff``).
+The models give ``clk`` a latency of 301.1 to 391.1 ps at SS, 240.3 to
+301.1 ps at TT and 207.9 to 259.8 ps at FF, and ``hclk`` 369.0 to 417.8 ps,
+267.0 to 299.4 ps and 208.6 to 231.3 ps.
 Any amount by which a chip register that drives the block is clocked earlier
 than the block's registers comes off that margin. A chip register that takes
 a block output and is clocked later than the block's registers loses the

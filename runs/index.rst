@@ -48,6 +48,11 @@ r19   67fc275      empty build     -3.9      -3.9        +0.1     0         0   
 r20   be0428f      empty build     +4.2      0           +1.1     0         0      19,593       :doc:`r20_swap_closure`
                    to sign-off                           (FF)                      (placed)
                    (SS, signoff)
+r21   3e7e6c6 to   r20's place-    +3.6      0           +2.5     0         0      19,593       :doc:`r21_clock_tree`
+      9016f89      ment, tree                            (FF)                      (placed)
+                   attempts to
+                   sign-off
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -69,3 +74,4 @@ r20   be0428f      empty build     +4.2      0           +1.1     0         0   
    r18_eco_reroute
    r19_clean_rebuild
    r20_swap_closure
+   r21_clock_tree
