@@ -26,9 +26,12 @@ declared.** The plan's clock targets are missed after three attempts: `clk`
 skew 70.7 ps at SS against 35 ps, insertion up to 403.1 ps against 300 ps
 (r20: 91.6 ps, 432.5 ps). The project's own checks on r21's final database
 pass: clock balance, loops, scan shift through all 16 chains, SLVT share
-13.1%, utilization 53.9%. Figures below are from r21 (code at 9016f89 for
-the stages, 23d7d1d for the scan shift model and the hand-off rule; see
-`runs/r21_clock_tree.rst`).
+13.1%, utilization 53.9%. Figures below are from r21, whose stages ran on
+the code of commits 3e7e6c6 to 23d7d1d (the tree stage at 3e7e6c6, the swap
+stage at 9016f89, GDS and views at its successor, the scan shift model and
+the hand-off rule at 23d7d1d); the flow files of this commit equal
+23d7d1d's apart from comments and the `SIGNOFF_FLAGS` default. See
+`runs/r21_clock_tree.rst`.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
