@@ -100,9 +100,9 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 
 Build output goes to `build/`. `.ci/run` calls `make -j 2 ci`, which runs
 the sign-off function checks in one job beside the rest in the other; it
-took 1,554 s (26 minutes) on a clean clone of e59b2ca, the last commit that
-changed what CI runs, with r20's placement and tree stages beside it on the
-same machine (r19, one job: 28 minutes). `make signoff` took about 4 hours
+took 1,488 s (25 minutes, rc 0) on a clean clone of 23d7d1d, the last
+commit that changed what CI runs, with the machine otherwise idle (e59b2ca:
+1,554 s with r20's placement and tree stages beside it on the same machine) (r19, one job: 28 minutes). `make signoff` took about 4 hours
 10 minutes of stage time in r20 at 8 threads (14 for detailed routing and
 the repair): synthesis to placement 16 minutes, tree 11, global route 33,
 detailed route 25, repair 41, swap 15, fill to views about 10, own checks
@@ -170,8 +170,8 @@ Open:
   corrected rather than the function cut (r01)
 - the bench takes 81 s in r21's run (its runs 61 s) against the 40 s that
   sign-off advises; the two longest runs (`sizes`, a 32K symbol, and
-  `workload`) are what the targets above are measured on. CI took 27
-  minutes (last measured at 23d7d1d; see below) against its 20-minute aim
+  `workload`) are what the targets above are measured on. CI took 1,488 s
+  (25 minutes) on a clean clone of 23d7d1d, against its 20-minute aim
 - the swap stage's fixes rest on the same extracted wires as sign-off; a
   later change to the routed block moves those figures
 
