@@ -281,3 +281,13 @@ The outline that r14 laid out is the one to freeze: die 321.30 x 190.89 um
 (61,333 um2), core 316.98 x 186.57 um, keep-out 105.62 x 74.52 um in the
 south-west corner. ``flow/scripts/floorplan.tcl`` sets this core directly, so a new
 synthesis no longer moves the outline.
+
+Release 1.0
+-----------
+
+Release 1.0 is declared at the commit whose ``make signoff`` from a clean
+checkout and an empty build gives SIGNOFF PASS and whose ``signoff run
+signoff/zurna_ofe.toml --release`` on that build passes as well. r22 did
+the first at commit e6644c7 (SIGNOFF PASS); its release run was cut off by
+a machine stop before its verdict, so r23 repeats both
+(``runs/r23_release.rst``).

@@ -53,6 +53,13 @@ r21   3e7e6c6 to   r20's place-    +3.6      0           +2.5     0         0   
                    attempts to
                    sign-off
                    (SS, signoff)
+r22   e6644c7      clean check-    +3.6      0           +2.5     0         0      19,593       :doc:`r22_clean_rebuild`
+                   out, empty                            (FF)                      (placed)
+                   build, make
+                   signoff; the
+                   release run
+                   cut off
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -75,3 +82,5 @@ r21   3e7e6c6 to   r20's place-    +3.6      0           +2.5     0         0   
    r19_clean_rebuild
    r20_swap_closure
    r21_clock_tree
+   r22_clean_rebuild
+   r23_release
