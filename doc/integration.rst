@@ -8,13 +8,13 @@ on the north and east edges. This page gives what you must provide around it
 and the views that you place and time it with. The ports and registers
 themselves are given in :doc:`interface`.
 
-The figures come from run r22, ``make signoff`` from a clean checkout of
-commit e6644c7 and an empty build, whose sign-off run passed, and each one
-names its source; where r22 did not give a figure, the older run is named.
-r22 rebuilt r21's final database exactly (the same netlist and DEF), so
-r21's figures hold for it as well. Take the block's state from the README
-(Status), and take the views that ``make handoff`` collects from that
-build.
+The figures come from run r23, the release 1.0 run: ``make signoff`` from
+a clean checkout of commit e6644c7 and an empty build, whose sign-off run
+and ``--release`` run both passed, and each one names its source; where r23
+did not give a figure, the older run is named. r22 and r23 rebuilt r21's
+final database exactly (the same netlist and DEF), so r21's figures hold
+for it as well. Take the block's state from the README (Status), and take
+the views that ``make handoff`` collects from that build.
 
 
 Outline and keep-out
@@ -83,11 +83,11 @@ workload's power with 3 mW added for each of the eight SRAM macros, so allow
 3 mW for each SRAM in the supply plan as well. Plan the chip's grid and
 package so that the supply at the block's pins leaves the block its own 3%.
 
-The block's own static drop in r22's sign-off was 10.9 mV (1.55%) on
+The block's own static drop in r23's sign-off was 10.9 mV (1.55%) on
 ``VDD`` and 12.8 mV (1.83%) on ``VSS``, both at an SLVT clock tree buffer
 in the east half, under two thirds of its 3% share, with every cell's
 supply pins on their nets (the grid check passes 7 of 7). The power at TT
-is 59.7 mW, 17.1 mW of it in the clock network and 1.5 mW leakage (r22
+is 59.7 mW, 17.1 mW of it in the clock network and 1.5 mW leakage (r23
 sign-off; r20's LVT tree: 56.2 mW and 13.6 mW).
 
 Clocks
@@ -96,7 +96,7 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous in functional use. ``clk`` enters at
 the middle of the east edge and ``hclk`` beside the AHB pins. The table gives
 their latency from the pin to the register clock pins, midway between early
-and late arrival, with the extracted wires of the r22 final database (r22,
+and late arrival, with the extracted wires of the r23 final database (r23,
 ``clock-report-final``).
 
 =======  ======  =====  ========  =========  ========  =========
@@ -118,12 +118,12 @@ tree tool can take as the pins' insertion delay, and ``make handoff`` prints
 them for each corner. The skew on ``clk`` is over the plan's 35 ps and the
 insertion delay over its 300 ps, both still open. The flow delays the
 ``hclk`` tree to the ``clk`` latency, and the project's balance check holds
-the two means within 40 ps at SS and 25 ps at FF (r22: ``hclk`` +35.1 ps
+the two means within 40 ps at SS and 25 ps at FF (r23: ``hclk`` +35.1 ps
 at SS and -14.1 ps at FF against ``clk``).
 
 The block leaves little hold margin inside, where it was timed with 8 ps of
 hold uncertainty and 5% early and late derate on cells and wires. Worst hold
-slack (r22 sign-off):
+slack (r23 sign-off):
 
 =======  ========  ========  ========
          SS (ps)   TT (ps)   FF (ps)
@@ -144,10 +144,10 @@ and late, which is more than the whole margin at TT.
 
 At the ports, the budgets allow 0 ps of minimum delay against the block's
 mean register arrival, and the block's port registers lie within 44.4 ps of
-that mean at every corner (r16 sign-off; r22's clocks check passed all 16
-items). With ideal clocks and every port at 0 ps, the models of the r22
+that mean at every corner (r16 sign-off; r23's clocks check passed all 16
+items). With ideal clocks and every port at 0 ps, the models of the r23
 database leave at least 111.5 ps of hold at SS, 81.4 ps at TT and 59.5 ps at
-FF, and 510.5 ps, 529.1 ps and 546.3 ps of setup (r22, ``make handoff``).
+FF, and 510.5 ps, 529.1 ps and 546.3 ps of setup (r23, ``make handoff``).
 The models give ``clk`` a latency of 301.1 to 391.1 ps at SS, 240.3 to
 301.1 ps at TT and 207.9 to 259.8 ps at FF, and ``hclk`` 369.0 to 417.8 ps,
 267.0 to 299.4 ps and 208.6 to 231.3 ps.
@@ -331,8 +331,8 @@ derate. These figures therefore rest on typical SRAM data and are estimates:
 
 * SS and FF timing of paths that start or end at an SRAM, in the sign-off
   figures and in the block's own reports
-* the 3 mW for each SRAM in the 56.1 mW at TT, and in the 84 mW for which
-  the grid was sized
+* the SRAM power, 25.3 mW of the 59.7 mW at TT (r23 sign-off), and the
+  3 mW for each SRAM in the 84 mW for which the grid was sized
 * the IR drop figure of any run, which takes its current from that power
 
 The port arcs of the models do not rest on them, since every SRAM input is

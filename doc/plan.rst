@@ -285,9 +285,13 @@ synthesis no longer moves the outline.
 Release 1.0
 -----------
 
-Release 1.0 is declared at the commit whose ``make signoff`` from a clean
-checkout and an empty build gives SIGNOFF PASS and whose ``signoff run
-signoff/zurna_ofe.toml --release`` on that build passes as well. r22 did
-the first at commit e6644c7 (SIGNOFF PASS); its release run was cut off by
-a machine stop before its verdict, so r23 repeats both
-(``runs/r23_release.rst``).
+Release 1.0 of ``zurna_ofe`` is the design at commit e6644c7. Run r23
+(``runs/r23_release.rst``) made it from a clean checkout of that commit and
+an empty build: ``make signoff`` gave SIGNOFF PASS (28 checks passed), and
+``signoff run signoff/zurna_ofe.toml --release`` on the same build gave
+SIGNOFF PASS (29 checks passed, ``record`` among them). The first attempt,
+r22, passed ``make signoff`` as well, but the machine stopped during its
+release run. The release keeps one item open, the plan's clock tree
+targets (``signoff/pending``: ``clk`` skew 70.7 ps and insertion up to
+403.1 ps at SS against 35 ps and 300 ps, after three attempts), and thin
+margins: setup +3.6 ps at SS and hold +2.5 ps at FF.

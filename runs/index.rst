@@ -60,6 +60,13 @@ r22   e6644c7      clean check-    +3.6      0           +2.5     0         0   
                    release run
                    cut off
                    (SS, signoff)
+r23   e6644c7      clean check-    +3.6      0           +2.5     0         0      19,593       :doc:`r23_release`
+                   out, empty                            (FF)                      (placed)
+                   build, make
+                   signoff and
+                   --release:
+                   release 1.0
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::

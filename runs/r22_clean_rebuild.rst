@@ -75,7 +75,8 @@ to SLVT), with 0 setup endpoints left and no swap undone.
 
 The final netlist (``6_final.v``), the final DEF and the slow and fast
 timing models are byte for byte the files of r21's build folder (MD5 of
-each compared); the SPEF files differ only in their ``*DATE`` line. The
+each compared); the SPEF files differ only in their ``*DATE`` line. The GDS
+files' MD5 differ; the cause was not looked into. The
 tree stage ran here at the flow's 8 threads, and r21's at 4 threads outside
 ``make``; the results are the same.
 

@@ -9,8 +9,70 @@ to an empty folder, alone on the machine, and ran every stage by ``make``
 alone, as in r22. ``signoff run signoff/zurna_ofe.toml --release -j 15
 --out build/signoff/release`` followed on the same build at once.
 
-The release run was under way when this part of the record was written;
-its verdict follows once it ends.
+The release run on r23's build started at 11:33:23 and ended at 12:42:59
+(4,163 s, the routing check last), alone on the machine but for ``make
+handoff`` and the layout picture after its ``rtl`` check. It ended::
+
+  SIGNOFF PASS zurna_ofe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true``. With ``--release`` the ``record``
+check runs: 17 of 17 items, every recorded figure in ``runs/signoff.csv``
+measured again within its tolerance (setup 0.003557 ns, hold 0.00247 ns,
+power 59.726 mW, 4K symbol 30,451 cycles, die 61,333 um2 and the rest).
+The other 28 checks passed as in the ``make signoff`` run, with the same
+figures: lock, size, structure, bench (78 s; its RTL runs 53.3 s), design,
+coverage, equiv, placement, mutants, grid, macros, gatesim, rtl 7 of 7
+(1,440 s), crossings, lvs, drc, power, electrical, parasitics, slack 36 of
+36, corners, exceptions, constrained, clocks, sdc, ir, routing and goals.
+
+On this result release 1.0 of ``zurna_ofe`` is the design at commit
+e6644c7, as the README and ``doc/plan.rst`` declare.
+
+Hand-off views
+--------------
+
+``make handoff`` on r23's build, run after the release run's ``rtl`` check
+had passed: rc 0 in 3 minutes 36 seconds, ending ``handoff_check: every
+view read back``. The manifest names the database's SHA-256 and commit
+e6644c7. What was read back, and with what:
+
+* ``zurna_ofe.lef`` (143,387 bytes) into OpenROAD with the netlist: class
+  BLOCK, 321.300 x 190.890 um, 260 signal pins on the east M4, 569 on the
+  north M5, ``VDD`` and ``VSS`` each 23 shapes on M8 and 40 on M9,
+  obstructions over the whole outline on every layer from M1 to M9 and V0
+  to V8
+* ``zurna_ofe_slow.lib``, ``_typical.lib`` and ``_fast.lib`` (693,860,
+  693,096 and 692,415 bytes), each linked with the netlist and the
+  abstract: 829 ports, 829 model pins, 829 abstract pins; ``clk`` latency
+  301.1 to 391.1, 240.3 to 301.1 and 207.9 to 259.8 ps, ``hclk`` 369.0 to
+  417.8, 267.0 to 299.4 and 208.6 to 231.3 ps; with ideal clocks and every
+  port at 0 ps, setup 510.5, 529.1 and 546.3 ps and hold 111.5, 81.4 and
+  59.5 ps at SS, TT and FF
+* ``zurna_ofe.v`` (27,960,553 bytes): 144,185 standard cells, 8 SRAMs,
+  145,490 nets, 829 ports
+* ``zurna_ofe.gds`` (240,178,922 bytes) in KLayout: top cell
+  ``zurna_ofe``, bounding box 321.300 x 190.890 um, 8 SRAMs, 144,185
+  standard cells, 5,821 taps, 629,184 fillers; the keep-out is clear on M1
+  to M9 and V0 to V8
+* SPEF of each corner (gzip: 70,417,755, 70,417,752 and 70,417,749 bytes at
+  SS, TT and FF), 145,433 nets each; one set of extraction rules serves
+  every corner, so the three differ only in their header
+* ``zurna_ofe_func.sdc`` (4,539 bytes; ``clk`` 888.889 ps, ``hclk`` 2,500
+  ps) and ``zurna_ofe_shift.sdc`` (3,948 bytes; both 4,000 ps)
+* ``zurna_ofe_loops.txt`` (111,683 bytes): 2,387 register-to-itself paths,
+  worst +122.0 ps; ``zurna_ofe_scan_chains.txt`` (1,592 bytes): 16 chains
+  of 1,333 to 1,334 flops, one lock-up latch
+* ``manifest.txt`` (2,363 bytes) and ``readback.txt`` (3,940 bytes)
+
+The SRAM macros have typical-only views in the kit, so the SS and FF
+figures of paths through them, and the SRAM power, are estimates
+(``doc/integration.rst``, the section on SRAM data).
+
+Layout (``make layout-picture``; the keep-out is the empty south-west
+corner). The picture is byte for byte r22's:
+
+.. image:: pictures/r23_layout.png
+
 
 make signoff
 ------------

@@ -9,25 +9,26 @@ correlation, takes a two-pass FFT of 1K to 32K points, writes the carriers
 back and updates the channel's timing and frequency loops from its continual
 pilots.
 
-![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r22_layout.png)
+![zurna_ofe final GDS, routing layers M2 to M9](runs/pictures/r23_layout.png)
 
-**`make signoff` from a clean checkout of commit e6644c7 and an empty
-build gives SIGNOFF PASS (run r22: 28 checks passed, none failed or open;
-frozen, antenna, rebuilt, levels, faults and record not applicable).**
-Setup is met by +3.6 ps at SS, hold by +2.5 ps at FF, TNS is 0 in both
-modes at SS, TT and FF, no pin is over a slew or capacitance limit, and
-`rtl` passes in the whole run (7 of 7). r22 rebuilt r21's final database
-exactly: the same final netlist, DEF and timing models. **Release 1.0 is
-not declared yet:** r22's `signoff run --release` was cut off by a machine
-stop after 14 checks had passed and before its verdict, so r23 makes the
-clean rebuild and the release run again (`runs/r23_release.rst`). The
-plan's clock targets are missed after three attempts: `clk` skew 70.7 ps at
-SS against 35 ps, insertion up to 403.1 ps against 300 ps (r20: 91.6 ps,
-432.5 ps). The project's own checks on r22's final database pass: clock
-balance, loops, scan shift through all 16 chains, SLVT share 13.1%,
-utilization 53.9%. Figures below are from r22 at commit e6644c7; no file
-that `make signoff` reads has changed since. See
-`runs/r22_clean_rebuild.rst`.
+**Release 1.0 of `zurna_ofe` is the design at commit e6644c7.** Run r23
+made it from a clean checkout of that commit and an empty build: `make
+signoff` gives SIGNOFF PASS (28 checks passed, none failed or open;
+frozen, antenna, rebuilt, levels, faults and record not applicable), and
+`signoff run signoff/zurna_ofe.toml --release` on the same build gives
+SIGNOFF PASS (29 passed, the `record` check among them; its report says
+`"release": true`). Setup is met by +3.6 ps at SS, hold by +2.5 ps at FF,
+TNS is 0 in both modes at SS, TT and FF, no pin is over a slew or
+capacitance limit, and `rtl` passes in both runs (7 of 7). r22 and r23
+rebuilt r21's final database exactly, and `make handoff` on r23's build
+reads every view back. The plan's clock targets are missed after three
+attempts and stay open: `clk` skew 70.7 ps at SS against 35 ps, insertion
+up to 403.1 ps against 300 ps (r20: 91.6 ps, 432.5 ps). The project's own
+checks on r23's final database pass: clock balance, loops, scan shift
+through all 16 chains, SLVT share 13.1%, utilization 53.9%. Figures below
+are from r23 at commit e6644c7; the commits after it change only the
+README, `doc/` and `runs/`, none of them a file that `make signoff` reads.
+See `runs/r23_release.rst`.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -36,28 +37,28 @@ sign-off timing itself.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.125 GHz, WNS >= 0 | +3.6 ps at SS (`u_fft/u_twiddle/fine_sin_a[10]` to `sin_fine_high_b[0][20]`), +102.8 ps at TT, +122.0 ps at FF; TNS 0 | r22 sign-off |
-| fabric clock, setup | 400 MHz | met at every corner (the func WNS above is in `clk`) | r22 sign-off |
-| scan shift, setup | 250 MHz | +1,757.9 ps at SS, +1,842.1 ps at TT, +1,890.6 ps at FF | r22 sign-off |
-| hold, func | >= 0 | +17.4 ps at SS, +12.8 ps at TT, +2.5 ps at FF (`u_fft/u_twiddle/cos_fine_high_b[0][13]` to `high_sin_c[0][13]`) | r22 sign-off |
-| hold, shift | >= 0 | +12.5 ps at SS, +12.8 ps at TT, +2.5 ps at FF | r22 sign-off |
-| slew and capacitance | Liberty limits | no pin over either limit at SS, TT or FF; electrical 13 of 13 | r22 sign-off |
-| 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 | r22 sign-off, bench `test=workload` |
-| 32K engine share, eight channels | about 60% | 60.6% | r22 sign-off, bench `test=sizes` |
-| loops A and B single cycle | both close | +431.9 ps (A), +566.2 ps (B, guard), +570.3 ps (B, P1 prefix), +625.0 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +122.0 ps | r22 final database, extracted wires, `loops-final` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 | r22 sign-off |
-| coverage | 90% of lines and branches | 98.92% of lines, 98.12% of branches, no exclusion | r22 sign-off |
-| gate-level simulation, equivalence | bench passes, final = synthesized | both pass (gatesim 20 of 20) | r22 sign-off |
-| RTL to final netlist | equal | passes in the whole run (7 of 7 items, 1,726 s; 2 of 65,444 compare points rest on 20,000 random cycles); in r19 and r20 the check's 30-minute search limit ran out in the whole run at 10 cores with other work beside it | r22 sign-off |
-| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,799 synthesized (size passes); 144,185 standard cells in the final layout before fill, among them 5,203 hold buffers and 3,155 clock balancing cells; 150,014 instances with taps and SRAMs | r22 |
-| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area) | r22, `check-utilization` |
-| outline | 1.7:1, frozen at RTL freeze, die at most 61,340 um2 | die 321.30 x 190.89 um (61,333 um2), core 316.98 x 186.57 um | r22 |
-| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **missed after three attempts: clk 70.7 ps skew, 332.4 to 403.1 ps**; hclk 40.1 ps, 393.2 to 433.3 ps (FF: clk 41.3 ps, hclk 16.1 ps); hclk mean +35.1 ps behind clk at SS, -14.1 ps at FF (own balance check passes); r20: clk 91.6 ps, up to 432.5 ps | r22, `clock-report-final` |
-| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items (18.6 ps, 48.5 ps) | r22 sign-off |
-| SLVT share | <= 32% of cells | 13.1% of the final cells (18,894 of 144,185) | r22, `check-slvt` |
-| static IR drop | <= 3% per rail | 10.9 mV, 1.55% on VDD and 12.8 mV, 1.83% on VSS (both at an SLVT tree buffer) | r22 sign-off |
-| power at TT | (reported) | 59.7 mW, of it 17.1 mW in the clock network and 1.5 mW leakage (r20, LVT tree: 56.2 and 13.6 mW) | r22 sign-off |
-| DRC, LVS, antennas | clean | DRC 0 violations (3 of 3), LVS 7 of 7; the router found no violation; antennas N/A (no rules in the kit) | r22 sign-off |
+| core clock, setup | 1.125 GHz, WNS >= 0 | +3.6 ps at SS (`u_fft/u_twiddle/fine_sin_a[10]` to `sin_fine_high_b[0][20]`), +102.8 ps at TT, +122.0 ps at FF; TNS 0 | r23 sign-off |
+| fabric clock, setup | 400 MHz | met at every corner (the func WNS above is in `clk`) | r23 sign-off |
+| scan shift, setup | 250 MHz | +1,757.9 ps at SS, +1,842.1 ps at TT, +1,890.6 ps at FF | r23 sign-off |
+| hold, func | >= 0 | +17.4 ps at SS, +12.8 ps at TT, +2.5 ps at FF (`u_fft/u_twiddle/cos_fine_high_b[0][13]` to `high_sin_c[0][13]`) | r23 sign-off |
+| hold, shift | >= 0 | +12.5 ps at SS, +12.8 ps at TT, +2.5 ps at FF | r23 sign-off |
+| slew and capacitance | Liberty limits | no pin over either limit at SS, TT or FF; electrical 13 of 13 | r23 sign-off |
+| 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 | r23 sign-off, bench `test=workload` |
+| 32K engine share, eight channels | about 60% | 60.6% | r23 sign-off, bench `test=sizes` |
+| loops A and B single cycle | both close | +431.9 ps (A), +566.2 ps (B, guard), +570.3 ps (B, P1 prefix), +625.0 ps (B, P1 postfix); all 2,387 register-to-itself paths positive, worst +122.0 ps | r23 final database, extracted wires, `loops-final` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 | r23 sign-off |
+| coverage | 90% of lines and branches | 98.92% of lines, 98.12% of branches, no exclusion | r23 sign-off |
+| gate-level simulation, equivalence | bench passes, final = synthesized | both pass (gatesim 20 of 20) | r23 sign-off |
+| RTL to final netlist | equal | passes in both whole runs (7 of 7 items, 1,760 s in `make signoff`, 1,440 s in the release run; 2 of 65,444 compare points rest on 20,000 random cycles); in r19 and r20 the check's 30-minute search limit ran out in the whole run at 10 cores with other work beside it | r23 sign-off |
+| standard cells | about 50,000 planned, at most 150,000 by the size bar | 133,799 synthesized (size passes); 144,185 standard cells in the final layout before fill, among them 5,203 hold buffers and 3,155 clock balancing cells; 150,014 instances with taps and SRAMs | r23 |
+| utilization over core less keep-out | 54% at the floorplan | 53.9% (synthesized area) | r23, `check-utilization` |
+| outline | 1.7:1, frozen at RTL freeze, die at most 61,340 um2 | die 321.30 x 190.89 um (61,333 um2), core 316.98 x 186.57 um | r23 |
+| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **missed after three attempts: clk 70.7 ps skew, 332.4 to 403.1 ps**; hclk 40.1 ps, 393.2 to 433.3 ps (FF: clk 41.3 ps, hclk 16.1 ps); hclk mean +35.1 ps behind clk at SS, -14.1 ps at FF (own balance check passes); r20: clk 91.6 ps, up to 432.5 ps | r23, `clock-report-final` |
+| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items (18.6 ps, 48.5 ps) | r23 sign-off |
+| SLVT share | <= 32% of cells | 13.1% of the final cells (18,894 of 144,185) | r23, `check-slvt` |
+| static IR drop | <= 3% per rail | 10.9 mV, 1.55% on VDD and 12.8 mV, 1.83% on VSS (both at an SLVT tree buffer) | r23 sign-off |
+| power at TT | (reported) | 59.7 mW, of it 17.1 mW in the clock network and 1.5 mW leakage (r20, LVT tree: 56.2 and 13.6 mW) | r23 sign-off |
+| DRC, LVS, antennas | clean | DRC 0 violations (3 of 3), LVS 7 of 7; the router found no violation; antennas N/A (no rules in the kit) | r23 sign-off |
 
 ## Layout of the repository
 
@@ -99,22 +100,27 @@ the sign-off function checks in one job beside the rest in the other; it
 took 1,488 s (25 minutes, rc 0) on a clean clone of 23d7d1d, the last
 commit that changed what CI runs, with the machine otherwise idle (e59b2ca:
 1,554 s with r20's placement and tree stages beside it; r19, one job: 28
-minutes). `make signoff` from a clean checkout and an empty build took 4
-hours 3 minutes in r22 at the flow's 8 threads, alone on the machine:
-synthesis to placement 14 minutes, tree 10, global route 37, detailed route
-28, repair on the routed wires 39, swap 14, fill to views 6, own checks 6,
-the whole sign-off run 86 at 15 cores (`SIGNOFF_FLAGS` defaults to `-j 15`;
-run it alone on the machine, since the `rtl` check's search stops at 30
-minutes). `make handoff` then collects the views for chip integration and
-reads each one back.
+minutes). `make signoff` from a clean checkout and an empty build took 3
+hours 26 minutes in r23 at the flow's 8 threads, alone on the machine:
+synthesis to placement 14 minutes, tree 10, global route 27, detailed route
+21, repair on the routed wires 36, swap 13, fill to views 6, own checks 5,
+the whole sign-off run 72 at 15 cores (r22, on another machine of the same
+kind: 4 hours 3 minutes). `SIGNOFF_FLAGS` defaults to `-j 15`; run it alone
+on the machine, since the `rtl` check's search stops at 30 minutes. The
+`--release` run on the same build took 69 minutes. `make handoff` then
+collects the views for chip integration and reads each one back (3 minutes
+36 seconds in r23).
 
 ## Status
 
-Figures are those of r22 (`runs/r22_clean_rebuild.rst`): `make signoff`
-from a clean checkout of commit e6644c7 and an empty build, unless named.
+Figures are those of r23 (`runs/r23_release.rst`): `make signoff` from a
+clean checkout of commit e6644c7 and an empty build, and the `--release`
+run on it, unless named.
 
 Closed:
 
+- release 1.0 at commit e6644c7: `make signoff` from a clean checkout and
+  an empty build and the `--release` run on it both give SIGNOFF PASS (r23)
 - specification, interface, integration notes, numerics of every unit and
   the review table (`doc/`)
 - bit-exact model, full-size RTL of every unit, a testbench of ten runs that
@@ -128,11 +134,12 @@ Closed:
   `clk`, routing on M2 to M7 with no router violation, the repair on the
   routed wires, threshold swaps on the routed block, fill, GDS with the
   keep-out clear, the views
-- the whole `signoff run` of `make signoff` in r22: SIGNOFF PASS, every
+- the whole `signoff run` of `make signoff` in r23 (and in r22): SIGNOFF
+  PASS, every
   check passed, setup and hold in both modes at SS, TT and FF, slew and
   capacitance, DRC and LVS, IR drop on both rails, equivalence, RTL against
   the final netlist, crossings, clocks, constraints
-- `make handoff` on r22's final database (rc 0, 3 minutes 52 seconds):
+- `make handoff` on r23's final database (rc 0, 3 minutes 36 seconds):
   SS, TT and FF models each from a session of its own and an SDC without
   driving cells, parasitics of each corner, the abstract, GDS, netlist,
   SDCs, loop report and chain list, each read back
@@ -146,29 +153,27 @@ Closed:
 
 Open:
 
-- release 1.0: r22's `signoff run --release` was cut off by a machine stop
-  before its verdict (14 checks had passed, `rtl` among them); r23 makes
-  the clean rebuild and the release run again
 - clock skew and insertion (listed in `signoff/pending`): `clk` 70.7 ps at
   SS against the plan's 35 ps, insertion up to 403.1 ps against 300 ps,
-  missed by all three attempts (r21; r22 gives the same figures). It is
+  missed by all three attempts (r21; r22 and r23 give the same figures). It is
   limited by the `clk` port at the middle of the east edge, about 160 um
   from the tree's root, 6 or 7 buffers from the root to every leaf, the
   clock gate below each gated leaf, and balancing cells that give about 30%
   more delay once routed than planned. The SLVT tree costs 3.5 mW of clock
   power over r20's LVT tree
 - the margins are thin: setup +3.6 ps at SS, hold +2.5 ps at FF. The clean
-  rebuild repeated r21's database exactly (the same final netlist and DEF),
+  rebuilds r22 and r23 repeated r21's database exactly (the same final netlist and DEF),
   so the flow repeats at its pinned thread counts, but any change to a
   stage's input moves these figures
-- the `rtl` check passed in both whole runs of r22 and in r21's, at 15
-  cores on an otherwise idle machine; in r19 and r20 (10 cores, other work
+- the `rtl` check passed in r21's whole run, in both of r22's and in both
+  of r23's (1,760 s and 1,440 s), at 15 cores on an otherwise idle machine; in r19 and r20 (10 cores, other work
   beside it) its fixed 30-minute search ran out. Nothing in the check
   changed, so a whole run on a busy machine may fail it again
 - the cell count is 2.9 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01)
-- the bench takes 102 s in r22's sign-off run (its runs 86.5 s; r21: 81 s
-  and 61 s, the bench shares the machine with the run's other checks)
+- the bench takes 82 s in r23's `make signoff` run and 78 s in its release
+  run (its RTL runs 57.1 s and 53.3 s; r22: 102 s, the bench shares the
+  machine with the run's other checks)
   against the 40 s that sign-off advises; the two longest runs (`sizes`, a
   32K symbol, and `workload`) are what the targets above are measured on.
   CI took 1,488 s (25 minutes) on a clean clone of 23d7d1d, against its
@@ -177,4 +182,4 @@ Open:
   later change to the routed block moves those figures
 
 RTL freeze is declared at the RTL of commit cf20c48 (see `doc/plan.rst`,
-RTL freeze): no run from r14 to r22 called for an RTL change.
+RTL freeze): no run from r14 to r23 called for an RTL change.
