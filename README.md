@@ -97,10 +97,11 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 
 Build output goes to `build/`. `.ci/run` calls `make -j 2 ci`, which runs
 the sign-off function checks in one job beside the rest in the other; it
-took 1,488 s (25 minutes, rc 0) on a clean clone of 23d7d1d, the last
-commit that changed what CI runs, with the machine otherwise idle (e59b2ca:
-1,554 s with r20's placement and tree stages beside it; r19, one job: 28
-minutes). `make signoff` from a clean checkout and an empty build took 3
+took 1,434 s (24 minutes, rc 0) on a clean clone of b968334 with an empty
+HOME and the machine otherwise idle (23d7d1d: 1,488 s; e59b2ca: 1,554 s
+with r20's placement and tree stages beside it; r19, one job: 28 minutes).
+The function checks end after 195 s; the rest is the serial part, whose
+synthesis and placement of the full design take most of it. `make signoff` from a clean checkout and an empty build took 3
 hours 26 minutes in r23 at the flow's 8 threads, alone on the machine:
 synthesis to placement 14 minutes, tree 10, global route 27, detailed route
 21, repair on the routed wires 36, swap 13, fill to views 6, own checks 5,
@@ -176,8 +177,9 @@ Open:
   machine with the run's other checks)
   against the 40 s that sign-off advises; the two longest runs (`sizes`, a
   32K symbol, and `workload`) are what the targets above are measured on.
-  CI took 1,488 s (25 minutes) on a clean clone of 23d7d1d, against its
-  20-minute aim
+  CI took 1,434 s (24 minutes) on a clean clone of b968334, against its
+  20-minute aim; the synthesis and placement of the full design in its
+  serial part bound it
 - the swap stage's fixes rest on the same extracted wires as sign-off; a
   later change to the routed block moves those figures
 
