@@ -658,39 +658,47 @@ module zo_fft #(
   end
 
   zo_sram_256x128 u_tile0 (
-    .clk    (clk),
-    .enable (bank_enable[0]),
-    .write  (bank_write),
-    .addr   (parity_row[0]),
-    .wdata  (parity_wdata[0]),
-    .rdata  (bank_rdata[0])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_enable[0]),
+    .enable       (bank_enable[0]),
+    .write        (bank_write),
+    .addr         (parity_row[0]),
+    .wdata        (parity_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   zo_sram_256x128 u_tile1 (
-    .clk    (clk),
-    .enable (bank_enable[1]),
-    .write  (bank_write),
-    .addr   (parity_row[1]),
-    .wdata  (parity_wdata[1]),
-    .rdata  (bank_rdata[1])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_enable[1]),
+    .enable       (bank_enable[1]),
+    .write        (bank_write),
+    .addr         (parity_row[1]),
+    .wdata        (parity_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   zo_sram_256x128 u_tile2 (
-    .clk    (clk),
-    .enable (bank_enable[2]),
-    .write  (bank_write),
-    .addr   (parity_row[0]),
-    .wdata  (parity_wdata[0]),
-    .rdata  (bank_rdata[2])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_enable[2]),
+    .enable       (bank_enable[2]),
+    .write        (bank_write),
+    .addr         (parity_row[0]),
+    .wdata        (parity_wdata[0]),
+    .rdata        (bank_rdata[2])
   );
 
   zo_sram_256x128 u_tile3 (
-    .clk    (clk),
-    .enable (bank_enable[3]),
-    .write  (bank_write),
-    .addr   (parity_row[1]),
-    .wdata  (parity_wdata[1]),
-    .rdata  (bank_rdata[3])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_enable[3]),
+    .enable       (bank_enable[3]),
+    .write        (bank_write),
+    .addr         (parity_row[1]),
+    .wdata        (parity_wdata[1]),
+    .rdata        (bank_rdata[3])
   );
 
   // Capture read data the cycle after the read

@@ -308,22 +308,26 @@ module zo_p1 (
   end
 
   zo_sram_256x64 u_lag0 (
-    .clk    (clk),
-    .enable (lag0_enable),
-    .write  (lag0_write),
-    .addr   (lag0_addr),
-    .wdata  (lag0_wdata),
-    .rdata  (lag0_rdata)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (lag0_enable),
+    .enable       (lag0_enable),
+    .write        (lag0_write),
+    .addr         (lag0_addr),
+    .wdata        (lag0_wdata),
+    .rdata        (lag0_rdata)
   );
 
   // The tap 542 staging register is also the write register of u_lag1.
   zo_sram_256x64 u_lag1 (
-    .clk    (clk),
-    .enable (lag1_enable),
-    .write  (lag1_write),
-    .addr   (lag1_addr),
-    .wdata  (tap542_stage),
-    .rdata  (lag1_rdata)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (lag1_enable),
+    .enable       (lag1_enable),
+    .write        (lag1_write),
+    .addr         (lag1_addr),
+    .wdata        (tap542_stage),
+    .rdata        (lag1_rdata)
   );
 
   // Capture each read word in the staging register of its tap
@@ -533,12 +537,14 @@ module zo_p1 (
   end
 
   zo_sram_256x128 u_align (
-    .clk    (clk),
-    .enable (align_enable),
-    .write  (align_write),
-    .addr   (align_addr),
-    .wdata  ({32'd0, align_wdata}),
-    .rdata  (align_rdata)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (align_enable),
+    .enable       (align_enable),
+    .write        (align_write),
+    .addr         (align_addr),
+    .wdata        ({32'd0, align_wdata}),
+    .rdata        (align_rdata)
   );
 
   // Pick the delayed output, zero until the delay holds this stream

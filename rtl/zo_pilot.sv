@@ -369,12 +369,14 @@ module zo_pilot (
   end
 
   zo_sram_256x128 u_cp_pos (
-    .clk    (clk),
-    .enable (ram_enable),
-    .write  (ram_write),
-    .addr   (ram_addr),
-    .wdata  (word),
-    .rdata  (ram_rdata)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (ram_enable),
+    .enable       (ram_enable),
+    .write        (ram_write),
+    .addr         (ram_addr),
+    .wdata        (word),
+    .rdata        (ram_rdata)
   );
 
   // Register the word, and merge a window write into it
