@@ -61,11 +61,22 @@ proc split_sinks {sinks count} {
                  [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
+# A gate of an SRAM goes 3 um left of its clock pin, where the SRAM's own
+# clock buffer went before release 1.1; the macro's origin lies far from it.
+proc sink_location {sink} {
+  set inst [$sink getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [lrange [$sink getAvgXY] 1 2] x y
+    return [list [expr {$x - 3 * [[ord::get_db_block] getDefUnits]}] $y]
+  }
+  return [$inst getLocation]
+}
+
 proc centroid {sinks} {
   set sum_x 0.0
   set sum_y 0.0
   foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
+    lassign [sink_location $sink] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }

@@ -10,17 +10,29 @@ stage_setup
 # Take the SRAM clock pins off their nets
 # The tree builder puts macro clock pins on a tree of their own, which clocks
 # the SRAMs well before their flops. They go back on the register tree below.
+# An SRAM behind its own clock gate (since release 1.1) stays on that gate:
+# the gate is one sink of the register tree, placed beside the SRAM's clock
+# pin by clock_gates.tcl, like a gate of flops.
 set sram_clocks {}
+set gated_srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "cts: [$inst getName] has no connected clk pin"
   }
+  set gated 0
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} { set gated 1 }
+  }
+  if {$gated} {
+    incr gated_srams
+    continue
+  }
   lappend sram_clocks $iterm [$iterm getNet]
   $iterm disconnectDbNet
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree, $gated_srams behind their own clock gates"
 
 # Hoist and clone the clock gates, and buffer their enables
 source flow/scripts/clock_gates.tcl
