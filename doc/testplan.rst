@@ -300,11 +300,16 @@ run               result  clk cycles  seconds  notes
 Mutants
 ~~~~~~~
 
-``signoff run signoff/zurna_ofe.toml --only mutants -j 2`` catches 29 of the
-30 drawn mutants and all 20 control mutants, in 1,008 seconds. The control
-draw set one mutant aside by rule and drew another in its place. Three
-mutants of the draw need the directed tests above, and one of them still
-survives.
+Release 1.0: ``signoff run signoff/zurna_ofe.toml --only mutants -j 2``
+catches 29 of the 30 drawn mutants and all 20 control mutants, in 1,008
+seconds. The control draw set one mutant aside by rule and drew another in
+its place. Three mutants of the draw need the directed tests above, and one
+of them still survives.
+
+Release 1.1 (SRAM clock gates): the mutant set aside in 1.0 is now drawn
+and survives, so the control draw catches 19 of 20 (bar 14); the main draw
+is unchanged, 29 of 30 (function checks of commit dce05de's RTL, 423 s at
+``-j 6``). Both survivors are listed below.
 
 =======================================  ========  ================  ==============================================
 mutant                                   verdict   caught by         reason or check
@@ -312,6 +317,20 @@ mutant                                   verdict   caught by         reason or c
 ``rtl/zo_p1.sv:215``, the P1 done flag   survives                    P1 finishes thousands of cycles before the
 stuck at 1 in the hold arm                                           FFT, so no port sees the early flag, as
                                                                      described below
+``rtl/zo_p1.sv:524``, ``valid[8]``      survives  unit test ``p1``  an extra read of ``u_align`` in every cycle of
+stuck at 1 in ``align_enable``                     (not a sign-off   the symbol whose read address ends in slot 3;
+(control draw, since release 1.1)                  bench)            no output uses the data, so no port shows it.
+                                                                     Up to release 1.0 sign-off set it aside as a
+                                                                     change of idle SRAM pins alone; since the
+                                                                     SRAM clock gates take their enable from the
+                                                                     same register, it also opens a clock gate,
+                                                                     and the rule no longer applies. Each extra
+                                                                     read now costs a macro clock edge, so
+                                                                     ``tests/unit/p1`` counts the accesses of the
+                                                                     three P1 macros in every symbol against the
+                                                                     samples fed; with this mutant in a scratch
+                                                                     copy of the RTL its three runs report 7, 13
+                                                                     and 13 mismatches of the ``u_align`` count
 ``rtl/zo_cordic.sv:47``, bit 22 of       caught    ``pilots``        the lower pilot sum of the second 16K symbol
 ``x_in`` lost from the CORDIC's zero                                 is exactly (2\ :sup:`22`, 0), and ``drift``
 test                                                                 reads 75 instead of 76

@@ -61,6 +61,19 @@ module tb_p1;
     .p1_corr_q       (p1_corr_q)
   );
 
+  // SRAM accesses, counted at each rising edge with ce_in high. Since the
+  // macros' clocks are gated by their enables, every access costs a clock
+  // edge, so the count of each symbol is checked against the samples fed.
+  int lag0_accesses = 0;
+  int lag1_accesses = 0;
+  int align_accesses = 0;
+
+  always @(posedge clk) begin
+    if (u_p1.lag0_enable) lag0_accesses++;
+    if (u_p1.lag1_enable) lag1_accesses++;
+    if (u_p1.align_enable) align_accesses++;
+  end
+
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
     if (got !== want) begin
       $display("p1 tb:   MISMATCH %s: got %0d (0x%08h), expected %0d (0x%08h)", what, got, got, want, want);
@@ -74,6 +87,8 @@ module tb_p1;
     int          offset;
     int          fed;
     int          cycles;
+    int          slot_03;
+    int          slot_3;
     for (int k = 0; k < FIELDS; k++) begin
       field[k] = symbols[1 + FIELDS * number + k];
     end
@@ -94,6 +109,9 @@ module tb_p1;
     cfg_p1_thresh = field[4];
     @(negedge clk);
     sym_start = 1'b0;
+    lag0_accesses = 0;
+    lag1_accesses = 0;
+    align_accesses = 0;
 
     // Check the early done of a symbol without acquisition
     @(negedge clk);
@@ -135,6 +153,17 @@ module tb_p1;
     end
     @(negedge clk);
     check("p1_done", 32'(p1_done), 32'd1);
+    // u_lag0 once a sample, u_lag1 at address slots 0 and 3, u_align one
+    // write and one read at slot 3
+    slot_03 = 0;
+    slot_3 = 0;
+    for (int k = 0; k < int'(field[3][15:0]); k++) begin
+      if ((field[2] + 32'(k)) % 4 == 0 || (field[2] + 32'(k)) % 4 == 3) slot_03++;
+      if ((field[2] + 32'(k)) % 4 == 3) slot_3++;
+    end
+    check("u_lag0 accesses", 32'(lag0_accesses), field[1][0] ? field[3][15:0] : 32'd0);
+    check("u_lag1 accesses", 32'(lag1_accesses), field[1][0] ? 32'(slot_03) : 32'd0);
+    check("u_align accesses", 32'(align_accesses), field[1][0] ? 32'(2 * slot_3) : 32'd0);
     check("p1_found", 32'(p1_found), field[5]);
     if (field[1][0]) begin
       check("p1_pos", 32'(p1_pos), field[6]);
