@@ -16,23 +16,34 @@ every rounding point in the pages under ``doc/numerics``.
 Units
 -----
 
-=================  =====================================================  ============
-module             function                                               plan cells
-=================  =====================================================  ============
-``zo_ahb_regs``    AHB-Lite slave, fabric registers (``hclk``)            1,500
-``zo_cdc``         four-phase crossing with held data, both ways          1,000
-``zo_core_regs``   core registers, CP window                              (in seq)
-``zo_seq``         descriptor intake, phases, context prefetch, status    1,500
-``zo_mem_rd``      read arbiter, tags, response buffers, unpack           4,000
-``zo_mem_wr``      write queue and port                                   1,500
-``zo_derot``       NCO and complex multiplier                             3,500
-``zo_resamp``      cubic Farrow interpolator, timing accumulator          6,000
-``zo_p1``          frequency shift, two correlators, alignment, peak      6,500
-``zo_guard``       guard correlation at one FFT length, start search      3,000
-``zo_fft``         two-pass FFT, butterfly, twiddles, tile interface      18,000
-``zo_pilot``       CP positions, comparison with the previous symbol      4,500
-``zo_loops``       loop filters, CORDIC, per-channel context banks        4,000
-=================  =====================================================  ============
+=================  =====================================================  ============  =============
+module             function                                               plan cells    synthesized
+=================  =====================================================  ============  =============
+``zo_ahb_regs``    AHB-Lite slave, fabric registers (``hclk``)            1,500         214
+``zo_cdc``         four-phase crossing with held data, both ways          1,000         220
+``zo_core_regs``   core registers, CP window                              (in seq)      2,148
+``zo_seq``         descriptor intake, phases, context prefetch, status    1,500         1,306
+``zo_mem_rd``      read arbiter, tags, response buffers, unpack           4,000         21,348
+``zo_mem_wr``      write queue and port                                   1,500         2,931
+``zo_derot``       NCO and complex multiplier                             3,500         6,051
+``zo_resamp``      cubic Farrow interpolator, timing accumulator          6,000         14,076
+``zo_p1``          frequency shift, two correlators, alignment, peak      6,500         29,065
+``zo_guard``       guard correlation at one FFT length, start search      3,000         7,334
+``zo_fft``         two-pass FFT, butterfly, twiddles, tile interface      18,000        33,154
+``zo_pilot``       CP positions, comparison with the previous symbol      4,500         9,316
+``zo_loops``       loop filters, CORDIC, per-channel context banks        4,000         6,682
+top level          reset synchronizers, scan ports, glue                                113
+=================  =====================================================  ============  =============
+total                                                                     55,000        133,958
+=================  =====================================================  ============  =============
+
+The plan's cell estimates (left) came before the RTL. The synthesized
+column gives each unit's standard cells, its SRAM clock gates included and
+its SRAMs left out, from release 1.1's synthesis (run r24,
+``synth_stat.txt`` of commit 20f8b2e); 133,958 cells in all, 2.4 times the
+plan's sum. This column is the corrected size of each unit; the read port
+(5.3 times its estimate), P1 (4.5 times) and the FFT (1.8 times) hold most
+of the difference. Release 1.0's synthesis gave 133,799 cells in all.
 
 Wrappers keep the kit cells and macros apart from the logic:
 ``zo_sram_256x128`` and ``zo_sram_256x64`` (fakeram macros),
