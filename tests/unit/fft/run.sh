@@ -14,6 +14,8 @@ python3 "$repo/tests/unit/fft/make_vectors.py" "$vectors" || { echo "FAIL: vecto
 echo "building testbench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module zo_fft_tb --Mdir "$build/obj_zo_fft_tb" -o zo_fft_tb \
+  "$repo/rtl/zo_clock_gate.sv" \
+  "$repo/tb/models/ICGx1_ASAP7_75t_L.v" \
   "$repo/tb/models/fakeram_256x128.v" \
   "$repo/rtl/zo_sram_256x128.sv" \
   "$repo/rtl/zo_fft_coarse_rom.sv" \
