@@ -104,11 +104,15 @@ for {set round 1} {$round <= 3} {incr round} {
       set arrival [get_property $point arrival]
       if {[get_property $pin direction] eq "output" && $last ne ""
           && ![catch {get_cells -quiet -of_objects $pin} cell] && $cell ne ""} {
-        set inst [$block findInst [get_full_name $cell]]
+        # The database escapes the brackets of generate blocks in its names
+        # (u_mem_rd/g_guard\[1\].u_guard/...), so findInst on the timer's
+        # name found no cell inside one, and r24's swap stage left three
+        # endpoints under the margin with every cell of their paths unswapped.
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
           set twin [slvt_twin [[$inst getMaster] getName]]
           if {$twin ne ""} {
-            lappend candidates [list [expr {$arrival - $last}] [get_full_name $cell] $twin]
+            lappend candidates [list [expr {$arrival - $last}] [$inst getName] $twin]
           }
         }
       }
