@@ -26,9 +26,12 @@ attempts and stay open: `clk` skew 70.7 ps at SS against 35 ps, insertion
 up to 403.1 ps against 300 ps (r20: 91.6 ps, 432.5 ps). The project's own
 checks on r23's final database pass: clock balance, loops, scan shift
 through all 16 chains, SLVT share 13.1%, utilization 53.9%. Figures below
-are from r23 at commit e6644c7; the commits after it change only the
-README, `doc/` and `runs/`, none of them a file that `make signoff` reads.
-See `runs/r23_release.rst`.
+are from r23 at commit e6644c7 unless named. To rebuild release 1.0,
+check out e6644c7 and run `make signoff` there: the commits after it hold
+the work towards release 1.1 (a clock gate ahead of each SRAM, the tree and
+swap stage changes that go with it, a GDS with a fixed date), which changes
+the RTL and the flow. See `runs/r23_release.rst`, and for 1.1 the Status
+section below.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -101,7 +104,13 @@ took 1,434 s (24 minutes, rc 0) on a clean clone of b968334 with an empty
 HOME and the machine otherwise idle (23d7d1d: 1,488 s; e59b2ca: 1,554 s
 with r20's placement and tree stages beside it; r19, one job: 28 minutes).
 The function checks end after 195 s; the rest is the serial part, whose
-synthesis and placement of the full design take most of it. `make signoff` from a clean checkout and an empty build took 3
+synthesis and placement of the full design take most of it. What the two forms of `make signoff` give: `make signoff
+SIGNOFF_FLAGS="-j 15 --record"`, as r23 ran it, writes the measured figures
+into `runs/signoff.csv` and gives 28 checks passed with `record` not
+applicable; plain `make signoff` compares the figures with
+`runs/signoff.csv` instead and gives 29 passed, `record` among them (a
+clean plain `make signoff` of 5098fb7, run outside the run table: SIGNOFF PASS, 29 passed, `record` 17
+of 17, rc 0 after 3 hours 22 minutes). `make signoff` from a clean checkout and an empty build took 3
 hours 26 minutes in r23 at the flow's 8 threads, alone on the machine:
 synthesis to placement 14 minutes, tree 10, global route 27, detailed route
 21, repair on the routed wires 36, swap 13, fill to views 6, own checks 5,
