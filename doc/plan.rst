@@ -293,6 +293,19 @@ The outline that r14 laid out is the one to freeze: die 321.30 x 190.89 um
 south-west corner. ``flow/scripts/floorplan.tcl`` sets this core directly, so a new
 synthesis no longer moves the outline.
 
+One RTL change followed the freeze, for release 1.1: commit dce05de puts a
+clock gate (``zo_clock_gate``) ahead of each SRAM's clock pin, enabled by
+the register that drives the macro's ``ce_in`` and opened by ``scan_en``
+in shift. Its reason is release 1.0's power report (r23): the kit's SRAM
+views charge every clock edge whatever ``ce_in`` is, 3.03 mW for each of
+the eight macros, and on the workload run the four FFT tiles are accessed
+in 21% of cycles, ``u_cp_pos`` in 0.3% and P1's three macros never. The
+ports, registers, cycle counts and carriers are unchanged; the bench passes
+unchanged. Each wrapper asserts that the gate is open at every edge at
+which ``ce_in`` is high (``tests/unit/sram_gate`` shows the assertion fail
+on an enable cut one cycle short). The outline, pin plan and constraints
+are unchanged.
+
 Release 1.0
 -----------
 
