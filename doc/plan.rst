@@ -133,7 +133,8 @@ resets the logic one cycle later. ``scan_mode`` bypasses both. Every other flop
 resets synchronously, because the kit's scan flops have no asynchronous reset.
 
 The clock tree of ``clk`` enters at the middle of the east edge. SRAM clock
-pins hang on the register tree. The targets are skew within 35 ps and
+pins hang on the register tree, each behind a clock gate of its own in its
+wrapper (since release 1.1; in 1.0 behind a buffer of its own). The targets are skew within 35 ps and
 insertion delay within 300 ps at SS.
 
 Before the tree is built, every clock gate is moved onto its root clock and
@@ -143,8 +144,8 @@ outer gate's test enable), which opens it in exactly the same cycles. The tree
 is then built on the two root nets alone, so a gated flop is one gate below a
 leaf and an ungated flop sits on a leaf. A balancing step delays the early
 groups towards the latest group of flops at SS, with the kit's hold buffers
-(HB1xp67 to HB4xp67, 21 to 55 ps each) ahead of a gate's clock pin, ahead of
-an SRAM's own clock buffer, or ahead of a BUFx6f that takes a leaf's ungated
+(HB1xp67 to HB4xp67, 21 to 55 ps each) ahead of a gate's clock pin (an SRAM's
+gate among them), or ahead of a BUFx6f that takes a leaf's ungated
 flops. The ``hclk`` tree is delayed by cells ahead of its root to the mean
 ``clk`` latency, because the shift mode clocks both ports from one tester
 clock and times every crossing path for hold. The two means must agree within
