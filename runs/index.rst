@@ -67,6 +67,13 @@ r23   e6644c7      clean check-    +3.6      0           +2.5     0         0   
                    --release:
                    release 1.0
                    (SS, signoff)
+r24   f296ef8,     SRAM clock      +9.2      0           +3.1     0         0      19,617       :doc:`r24_power_release`
+      swap stage   gates; make                           (FF)                      (placed)
+      on at        signoff in
+      bb4e66d      two passes:
+                   PASS, 36.86
+                   mW (SS,
+                   signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -91,3 +98,4 @@ r23   e6644c7      clean check-    +3.6      0           +2.5     0         0   
    r21_clock_tree
    r22_clean_rebuild
    r23_release
+   r24_power_release
