@@ -33,7 +33,6 @@ module             function                                               plan c
 ``zo_pilot``       CP positions, comparison with the previous symbol      4,500         9,316
 ``zo_loops``       loop filters, CORDIC, per-channel context banks        4,000         6,682
 top level          reset synchronizers, scan ports, glue                                113
-=================  =====================================================  ============  =============
 total                                                                     55,000        133,958
 =================  =====================================================  ============  =============
 
