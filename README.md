@@ -33,6 +33,18 @@ swap stage changes that go with it, a GDS with a fixed date), which changes
 the RTL and the flow. See `runs/r23_release.rst`, and for 1.1 the Status
 section below.
 
+**Release 1.1, the power release, is not yet declared.** Its target is
+at most 50.7 mW at TT on the workload run with everything else as in 1.0.
+Run r24 (`runs/r24_power_release.rst`) put a clock gate ahead of each SRAM
+and measured 36.86 mW against 1.0's 59.73 mW (SRAMs 25.32 to 3.65 mW, clock
+network 17.09 to 15.99 mW), with SIGNOFF PASS (28 passed), setup +9.2 ps
+at SS and hold +3.1 ps at FF. That build ran its stages up to the repair
+on the routed wires at commit f296ef8 and the swap stage onward at bb4e66d,
+which mended the swap stage; release 1.1 still needs `make signoff` from
+an empty build at one commit, its `--release` run and `make handoff`. Most
+of the saving is the kit's SRAM view's: it charges every clock edge whether
+the SRAM is accessed or not, so a silicon SRAM would save less.
+
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
 
@@ -60,7 +72,7 @@ sign-off timing itself.
 | port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items (18.6 ps, 48.5 ps) | r23 sign-off |
 | SLVT share | <= 32% of cells | 13.1% of the final cells (18,894 of 144,185) | r23, `check-slvt` |
 | static IR drop | <= 3% per rail | 10.9 mV, 1.55% on VDD and 12.8 mV, 1.83% on VSS (both at an SLVT tree buffer) | r23 sign-off |
-| power at TT | (reported) | 59.7 mW, of it 17.1 mW in the clock network and 1.5 mW leakage (r20, LVT tree: 56.2 and 13.6 mW) | r23 sign-off |
+| power at TT | (reported); release 1.1: at most 50.7 mW | 59.7 mW, of it 17.1 mW in the clock network and 1.5 mW leakage (r20, LVT tree: 56.2 and 13.6 mW); with SRAM clock gates 36.86 mW (clock network 15.99, SRAMs 3.65, leakage 1.50), not yet a release build | r23 sign-off; r24 sign-off |
 | DRC, LVS, antennas | clean | DRC 0 violations (3 of 3), LVS 7 of 7; the router found no violation; antennas N/A (no rules in the kit) | r23 sign-off |
 
 ## Layout of the repository
@@ -129,6 +141,17 @@ run on it, unless named.
 
 Closed:
 
+- the SRAM clock gates of release 1.1 (commit dce05de): an assertion in
+  each SRAM wrapper that the gate is open at every edge with `ce_in` high,
+  seen to fail on an enable cut one cycle short (`tests/unit/sram_gate`);
+  the bench passes unchanged (4K symbol 30,451 cycles); r24's sign-off
+  passes with 36.86 mW at TT
+- GDS with a fixed date in its headers (`flow/scripts/gds_fixed_date.py`,
+  commit 3dd1ffc), so that a rebuild can be compared file by file; not yet
+  compared across two builds
+- CI dry run of f9e9727 (`.ci/run` on a clean clone, empty HOME): rc 0 in
+  3,022 s with r24's flow running beside it (the FFT unit test's file list
+  had failed CI's unit step at f296ef8)
 - release 1.0 at commit e6644c7: `make signoff` from a clean checkout and
   an empty build and the `--release` run on it both give SIGNOFF PASS (r23)
 - specification, interface, integration notes, numerics of every unit and
@@ -163,6 +186,26 @@ Closed:
 
 Open:
 
+- release 1.1 (power): r24 passed `make signoff` (SIGNOFF PASS, 36.86 mW
+  at TT, setup +9.2 ps at SS, hold +3.1 ps at FF, IR 1.27% on VDD and
+  1.13% on VSS, SLVT 13.2%) on a build whose swap stage onward ran at
+  bb4e66d and the rest at f296ef8. Not run yet: `make signoff` from an
+  empty build at one commit, the `--release` run and `make handoff` on it;
+  `runs/signoff.csv` holds r24's figures until then. The README's table,
+  `doc/plan.rst` and `doc/integration.rst` keep release 1.0's figures
+  until 1.1 is declared
+- the SRAM clock gates' saving rests mostly on the kit's fakeram view,
+  which charges 1.345 pJ on every clock edge whatever `ce_in` is; a silicon
+  SRAM draws little on an edge without an access and would save less
+- with the gates, the control mutant `valid[8]` stuck at 1 in
+  `u_p1.align_enable` survives the bench (19 of 20 control mutants; the
+  check passes at 95%): it only opens a clock gate on a workload without
+  acquisition. `tests/unit/p1` counts each P1 SRAM's accesses and catches
+  it (`doc/testplan.rst`)
+- not in r24: a change to the clock tree's balancing cells (7.2 mW in
+  r23, 6.8 mW in r24), and a threshold swap of SLVT cells with slack back to
+  LVT (a trial on r23's database saved about 0.15 mW of leakage but took
+  setup at SS from +3.6 to -2.8 ps; `flow/scripts/diag/leakage_swap_trial.tcl`)
 - clock skew and insertion (listed in `signoff/pending`): `clk` 70.7 ps at
   SS against the plan's 35 ps, insertion up to 403.1 ps against 300 ps,
   missed by all three attempts (r21; r22 and r23 give the same figures). It is
