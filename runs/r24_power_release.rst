@@ -24,7 +24,7 @@ Power at TT on the workload run is **36.86 mW, against 59.73 mW in release
 its stages up to the repair on the routed wires ran at f296ef8 and the
 rest at bb4e66d, so release 1.1 still needs ``make signoff`` from an empty
 build at one commit and the ``--release`` run on that build. Neither was
-run: the two passes took the session's time. The stages before the swap
+run yet. The stages before the swap
 stage read no file that bb4e66d changed, so a clean build at bb4e66d or
 later should give this database again (r22 and r23 repeated r21's exactly),
 but that is not shown.
@@ -289,12 +289,29 @@ Layout (``flow/scripts/layout_picture.py`` on this build's GDS):
 
 .. image:: pictures/r24_layout.png
 
+Hand-off views of this build
+----------------------------
+
+``make handoff`` on the second pass's build (at bb4e66d) ended
+``handoff_check: every view read back``, in about 4 minutes: 829 netlist
+ports, 829 model pins and 829 abstract pins; 16 chains of 1,333 to 1,334
+flops with one lock-up latch. The timing models, with ideal clocks and
+every port at 0 ps (r23 in brackets):
+
+======  ============================  ============================  ==============  =============
+corner  ``clk`` latency (ps)          ``hclk`` latency (ps)         setup WNS (ps)  hold WNS (ps)
+======  ============================  ============================  ==============  =============
+SS      299.0 to 382.7 (301.1-391.1)  361.5 to 409.5 (369.0-417.8)  553.4 (510.5)   109.9 (111.5)
+TT      241.9 to 295.6 (240.3-301.1)  261.4 to 293.7 (267.0-299.4)  592.3 (529.1)   79.3 (81.4)
+FF      206.8 to 257.8 (207.9-259.8)  203.9 to 227.0 (208.6-231.3)  621.2 (546.3)   57.5 (59.5)
+======  ============================  ============================  ==============  =============
+
 What is left for release 1.1
 ----------------------------
 
 * ``make signoff`` from an empty build at one commit (bb4e66d or later),
   then ``signoff run signoff/zurna_ofe.toml --release`` and ``make
-  handoff`` on that build; about 4 hours 40 minutes at this session's pace
+  handoff`` on that build; about 4 hours 40 minutes at r24's pace
 * ``runs/signoff.csv`` now holds this build's figures (written by
   ``--record``); the clean build must write it again
 * README, ``doc/plan.rst`` and ``doc/integration.rst`` take the figures

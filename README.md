@@ -191,7 +191,8 @@ Open:
   1.13% on VSS, SLVT 13.2%) on a build whose swap stage onward ran at
   bb4e66d and the rest at f296ef8. Not run yet: `make signoff` from an
   empty build at one commit, the `--release` run and `make handoff` on it;
-  `runs/signoff.csv` holds r24's figures until then. The README's table,
+  `runs/signoff.csv` holds r24's figures until then. `make handoff` on
+  r24's build read every view back. The README's table,
   `doc/plan.rst` and `doc/integration.rst` keep release 1.0's figures
   until 1.1 is declared
 - the SRAM clock gates' saving rests mostly on the kit's fakeram view,
