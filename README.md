@@ -149,8 +149,10 @@ Closed:
 - GDS with a fixed date in its headers (`flow/scripts/gds_fixed_date.py`,
   commit 3dd1ffc), so that a rebuild can be compared file by file; not yet
   compared across two builds
-- CI dry run of f9e9727 (`.ci/run` on a clean clone, empty HOME): rc 0 in
-  3,022 s with r24's flow running beside it (the FFT unit test's file list
+- CI dry run of 419c37a (`.ci/run` on a clean clone, empty HOME, the
+  machine otherwise idle): rc 0 in 2,310 s (38.5 minutes, over the
+  20-minute aim; placement of the full design took most of it); of
+  f9e9727: rc 0 in 3,022 s with r24's flow running beside it (the FFT unit test's file list
   had failed CI's unit step at f296ef8)
 - release 1.0 at commit e6644c7: `make signoff` from a clean checkout and
   an empty build and the `--release` run on it both give SIGNOFF PASS (r23)
