@@ -74,6 +74,14 @@ r24   f296ef8,     SRAM clock      +9.2      0           +3.1     0         0   
                    PASS, 36.86
                    mW (SS,
                    signoff)
+r25   d39fc56      clean check-    +9.2      0           +3.1     0         0      19,617       :doc:`r25_release_1_1`
+                   out, empty                            (FF)                      (placed)
+                   build, make
+                   signoff and
+                   --release:
+                   release 1.1,
+                   36.86 mW
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -99,3 +107,4 @@ r24   f296ef8,     SRAM clock      +9.2      0           +3.1     0         0   
    r22_clean_rebuild
    r23_release
    r24_power_release
+   r25_release_1_1
