@@ -8,12 +8,12 @@ on the north and east edges. This page gives what you must provide around it
 and the views that you place and time it with. The ports and registers
 themselves are given in :doc:`interface`.
 
-The figures come from run r23, the release 1.0 run: ``make signoff`` from
-a clean checkout of commit e6644c7 and an empty build, whose sign-off run
-and ``--release`` run both passed, and each one names its source; where r23
-did not give a figure, the older run is named. r22 and r23 rebuilt r21's
-final database exactly (the same netlist and DEF), so r21's figures hold
-for it as well. Take the block's state from the README (Status), and take
+The figures come from run r25, the release 1.1 run: ``make signoff`` from
+a clean checkout of commit d39fc56 and an empty build, whose sign-off run
+and ``--release`` run both passed, and each one names its source; where r25
+did not give a figure, the older run is named. Release 1.1 differs from
+release 1.0 (commit e6644c7, run r23) by a clock gate ahead of each SRAM's
+clock pin; its ports, pin plan, outline, grid and constraints are 1.0's. Take the block's state from the README (Status), and take
 the views that ``make handoff`` collects from that build.
 
 
@@ -83,12 +83,14 @@ workload's power with 3 mW added for each of the eight SRAM macros, so allow
 3 mW for each SRAM in the supply plan as well. Plan the chip's grid and
 package so that the supply at the block's pins leaves the block its own 3%.
 
-The block's own static drop in r23's sign-off was 10.9 mV (1.55%) on
-``VDD`` and 12.8 mV (1.83%) on ``VSS``, both at an SLVT clock tree buffer
-in the east half, under two thirds of its 3% share, with every cell's
-supply pins on their nets (the grid check passes 7 of 7). The power at TT
-is 59.7 mW, 17.1 mW of it in the clock network and 1.5 mW leakage (r23
-sign-off; r20's LVT tree: 56.2 mW and 13.6 mW).
+The block's own static drop in r25's sign-off was 8.86 mV (1.27%) on ``VDD``, at a
+clock tree leaf buffer in the east half, and 7.92 mV (1.13%) on ``VSS``, under half of its 3% share, with every cell's
+supply pins on their nets (the grid check passes 7 of 7); release 1.0 (r23)
+dropped 10.9 mV (1.55%) and 12.8 mV (1.83%). The power at TT on the
+workload run is 36.86 mW: clock network 15.99 mW, sequential 9.33,
+combinational 7.89 and SRAM macros 3.65, with 1.50 mW of leakage inside
+these (r25 sign-off; release 1.0: 59.7 mW, of it SRAMs 25.3 and clock
+network 17.1).
 
 Clocks
 ------
@@ -96,46 +98,51 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous in functional use. ``clk`` enters at
 the middle of the east edge and ``hclk`` beside the AHB pins. The table gives
 their latency from the pin to the register clock pins, midway between early
-and late arrival, with the extracted wires of the r23 final database (r23,
+and late arrival, with the extracted wires of the r25 final database (r25,
 ``clock-report-final``).
 
 =======  ======  =====  ========  =========  ========  =========
 clock    corner  sinks  min (ps)  mean (ps)  max (ps)  skew (ps)
 =======  ======  =====  ========  =========  ========  =========
-clk      SS      21234  332.4     367.3     403.1     70.7
-clk      FF      21234  220.3     238.4     261.6     41.3
-hclk     SS      111    393.2     402.4     433.3     40.1
-hclk     FF      111    219.0     224.3     235.1     16.1
+clk      SS      21234  331.8     365.1      398.5     66.7
+clk      FF      21234  219.9     236.3      260.6     40.7
+hclk     SS      111    388.8     398.9      426.5     37.7
+hclk     FF      111    215.6     221.4      232.5     16.9
 =======  ======  =====  ========  =========  ========  =========
 
 The clock report covers SS and FF only. Balance the chip's tree so that the block's
 clock pin is reached earlier than the chip registers that talk to the block
-by the mean latency, 367.3 ps at SS and 238.4 ps at FF for ``clk``, and
-402.4 ps and 224.3 ps for ``hclk``. Each
+by the mean latency, 365.1 ps at SS and 236.3 ps at FF for ``clk``, and
+398.9 ps and 221.4 ps for ``hclk``. Each
 timing model carries the latency of ``clk`` and ``hclk`` as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip-level
 tree tool can take as the pins' insertion delay, and ``make handoff`` prints
 them for each corner. The skew on ``clk`` is over the plan's 35 ps and the
 insertion delay over its 300 ps, both still open. The flow delays the
 ``hclk`` tree to the ``clk`` latency, and the project's balance check holds
-the two means within 40 ps at SS and 25 ps at FF (r23: ``hclk`` +35.1 ps
-at SS and -14.1 ps at FF against ``clk``).
+the two means within 40 ps at SS and 25 ps at FF (r25: ``hclk`` +33.8 ps
+at SS and -14.9 ps at FF against ``clk``). Each SRAM's clock pin hangs on
+its own clock gate, and the eight lie within -5.9 to +8.6 ps of the ``clk``
+mean at SS.
 
 The block leaves little hold margin inside, where it was timed with 8 ps of
 hold uncertainty and 5% early and late derate on cells and wires. Worst hold
-slack (r23 sign-off):
+slack (r25 sign-off; release 1.0 in brackets):
 
 =======  ========  ========  ========
          SS (ps)   TT (ps)   FF (ps)
 =======  ========  ========  ========
-func     +17.4     +12.8     +2.5
-shift    +12.5     +12.8     +2.5
+func     +11.3     +10.5     +3.1
+         (+17.4)   (+12.8)   (+2.5)
+shift    +11.3     +10.5     +3.1
+         (+12.5)   (+12.8)   (+2.5)
 =======  ========  ========  ========
 
-The +2.5 ps at FF is ``u_fft/u_twiddle/cos_fine_high_b[0][13]`` to
-``u_fft/u_twiddle/high_sin_c[0][13]``; at TT the worst is a scan input of
-``u_cdc`` (``u_pilot/stage_b_lane[0]`` to ``u_cdc/h_rdata[25]``), and at SS
-``scan_in[7]`` into ``u_loops/ld_delta[10]``. Flat timing of the chip eats these
+The +3.1 ps at FF is ``u_fft/u_twiddle/cos_fine_high_b[1][9]`` to
+``u_fft/u_twiddle/high_sin_c[1][9]``; at TT the worst is
+``u_p1/write_position[3]`` to ``u_p1/align_addr[1]``, and at SS
+``u_resamp/tap_m1[25]`` into the scan input of
+``u_mem_rd/u_main/entries[1369]``. Flat timing of the chip eats these
 margins first. Keep the hold uncertainty of ``clk`` and ``hclk`` at 8 ps,
 and time with clock reconvergence pessimism removal. Without it, the derate
 on the part of the chip's tree ahead of the block's pin counts against every
@@ -144,13 +151,14 @@ and late, which is more than the whole margin at TT.
 
 At the ports, the budgets allow 0 ps of minimum delay against the block's
 mean register arrival, and the block's port registers lie within 44.4 ps of
-that mean at every corner (r16 sign-off; r23's clocks check passed all 16
-items). With ideal clocks and every port at 0 ps, the models of the r23
-database leave at least 111.5 ps of hold at SS, 81.4 ps at TT and 59.5 ps at
-FF, and 510.5 ps, 529.1 ps and 546.3 ps of setup (r23, ``make handoff``).
-The models give ``clk`` a latency of 301.1 to 391.1 ps at SS, 240.3 to
-301.1 ps at TT and 207.9 to 259.8 ps at FF, and ``hclk`` 369.0 to 417.8 ps,
-267.0 to 299.4 ps and 208.6 to 231.3 ps.
+that mean at every corner (r25's clocks check passed all 16 items, the
+worst 22.6 ps at SS). With ideal clocks and every port at 0 ps, the models
+of the r25 database leave at least 109.9 ps of hold at SS, 79.3 ps at TT and
+57.5 ps at FF, and 553.4 ps, 592.3 ps and 621.2 ps of setup (r25, ``make
+handoff``; release 1.0: 111.5, 81.4 and 59.5 ps of hold). The models give
+``clk`` a latency of 299.0 to 382.7 ps at SS, 241.9 to 295.6 ps at TT and
+206.8 to 257.8 ps at FF, and ``hclk`` 361.5 to 409.5 ps, 261.4 to 293.7 ps
+and 203.9 to 227.0 ps.
 Any amount by which a chip register that drives the block is clocked earlier
 than the block's registers comes off that margin. A chip register that takes
 a block output and is clocked later than the block's registers loses the
@@ -316,8 +324,8 @@ file                             use
 
 The models were written from the functional constraints without
 ``set_driving_cell``, one corner in each session, with the tree's latency in
-their arcs. Their ``VDD`` and ``VSS`` are supply pins. Their area, 31,196.6
-um2, is not the outline's, so take the outline from the abstract.
+their arcs. Their ``VDD`` and ``VSS`` are supply pins. Their area, 30,515.8
+um2 (r25), is not the outline's, so take the outline from the abstract.
 The kit has one set of extraction rules, so the three parasitics files
 differ only in their header. The SDC files read the port budget procedure of
 the sign-off command, so they time the block alone where that command is
@@ -331,8 +339,15 @@ derate. These figures therefore rest on typical SRAM data and are estimates:
 
 * SS and FF timing of paths that start or end at an SRAM, in the sign-off
   figures and in the block's own reports
-* the SRAM power, 25.3 mW of the 59.7 mW at TT (r23 sign-off), and the
-  3 mW for each SRAM in the 84 mW for which the grid was sized
+* the SRAM power, 3.65 mW of the 36.86 mW at TT (r25 sign-off; 25.3 mW of
+  59.7 mW in release 1.0), and the 3 mW for each SRAM in the 84 mW for
+  which the grid was sized. The kit's SRAM views charge the clock pin's
+  energy at every clock edge whatever ``ce_in`` is: each macro's clock
+  gate passes an edge only in a cycle with an access, so a tile draws
+  0.78 mW (accessed in 21.0% of the workload's cycles), ``u_cp_pos``
+  0.139 mW (0.3%) and each P1 macro its leakage alone, 0.129 mW. A silicon
+  SRAM draws little on an edge without an access, so its power would be
+  nearer the view's per-access figure than release 1.0's 3.03 mW a macro
 * the IR drop figure of any run, which takes its current from that power
 
 The port arcs of the models do not rest on them, since every SRAM input is
