@@ -306,6 +306,25 @@ which ``ce_in`` is high (``tests/unit/sram_gate`` shows the assertion fail
 on an enable cut one cycle short). The outline, pin plan and constraints
 are unchanged.
 
+Release 1.1
+-----------
+
+Release 1.1 of ``zurna_ofe`` is the design at commit d39fc56, the power
+release: the same function, outline, pin plan, constraints and targets as
+release 1.0, with a clock gate ahead of each SRAM's clock pin. Run r25
+(``runs/r25_release_1_1.rst``) made it from a clean checkout of that commit
+and an empty build: ``make signoff`` gave SIGNOFF PASS (28 checks passed),
+and ``signoff run signoff/zurna_ofe.toml --release`` on the same build gave
+SIGNOFF PASS (29 checks passed, ``record`` among them). Power at TT on the workload run is 36.86 mW against
+1.0's 59.73 mW and the 1.1 target of at most 50.7 mW (SRAM macros 25.32 to
+3.65 mW, clock network 17.09 to 15.99 mW; ``runs/r24_power_release.rst``
+gives each part). Most of the saving is the kit's SRAM view's, which
+charges every clock edge whatever ``ce_in`` is; a silicon SRAM would save
+less. Setup is met by +9.2 ps at SS and hold by +3.1 ps at FF (1.0: +3.6
+and +2.5 ps). The plan's clock tree targets stay open as in 1.0
+(``signoff/pending``: ``clk`` skew 66.7 ps and insertion up to 398.5 ps at
+SS against 35 ps and 300 ps).
+
 Release 1.0
 -----------
 

@@ -35,8 +35,17 @@ sign-off run took 92 minutes, ``routing`` last at 5,519 s, ``rtl`` at
 synthesized cells, 814,058 um of wire, 90,750 timed endpoints).
 
 The ``--release`` run on the same build started at 05:52:29, beside the
-last 23 minutes of this one; its result follows in this record once it
-ends.
+last 23 minutes of this one, and ended at 07:25:40 (5,591 s, ``routing``
+last at 5,588 s, ``rtl`` at 2,204 s) with::
+
+  SIGNOFF PASS zurna_ofe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true``. With ``--release`` the ``record``
+check runs: 17 of 17 items, every figure of ``runs/signoff.csv`` measured
+again within its tolerance. The other 28 checks passed with the same
+figures as in the ``make signoff`` run. On this result release 1.1 of
+``zurna_ofe`` is the design at commit d39fc56, as the README and
+``doc/plan.rst`` declare.
 
 Power at TT on the workload run is **36.86 mW, against 59.73 mW in release
 1.0 (r23) and the target of at most 50.7 mW**. Every sign-off figure equals
