@@ -45,52 +45,99 @@ def symbol_inputs(rng, chan, drift_only=False):
     rs_adv = n_total + rng.choice([0, 0, 1, -1, rng.randint(-40, 40), rng.randint(-n_total, 65535 - n_total)])
     g_valid = rng.random() < 0.9
     g_err = rng.choice([0, 0, 1, -1, 2, -3, rng.randint(-2048, 2047)])
-    p1_found = rng.random() < 0.2
+    acq = rng.random() < 0.3
+    p1_found = acq and rng.random() < 0.6
     pl_valid = rng.random() < 0.8
     a = (random_component(rng, 28), random_component(rng, 28))
     b = (random_component(rng, 28), random_component(rng, 28))
     restart = rng.random() < 0.1
     if drift_only:
-        adj, restart, g_err, rs_adv, p1_found, pl_valid = 0, False, 0, n_total, False, True
+        adj, restart, g_err, rs_adv, acq, p1_found, pl_valid = 0, False, 0, n_total, False, False, True
         a = (1 << 26, 0)
         b = (-(1 << 26), 1 << 20)
     return {
         "chan": chan, "adj": adj, "restart": restart, "size": size, "ng": ng,
         "rs_adv": rs_adv, "g_valid": g_valid, "g_err": g_err,
-        "p1_found": p1_found,
+        "acq": acq, "p1_found": p1_found,
         "p1_corr": (random_component(rng, 16), random_component(rng, 16)),
         "pl_valid": pl_valid, "pl_a": a, "pl_b": b,
     }
 
 
+def directed_symbol(chan, adj=0, restart=False, acq=False, g_err=None):
+    """A 1K guard 1/4 symbol with no drift and no pilots."""
+    return {
+        "chan": chan, "adj": adj, "restart": restart, "size": 0, "ng": 256,
+        "rs_adv": 1280, "g_valid": g_err is not None, "g_err": g_err or 0,
+        "acq": acq, "p1_found": False, "p1_corr": (0, 0),
+        "pl_valid": False, "pl_a": (0, 0), "pl_b": (0, 0),
+    }
+
+
+def directed_plan():
+    """Offsets driven past 16 bits by adj, and guard errors on acquisition symbols.
+
+    Each entry is the symbol's inputs and the offset that the specification
+    gives for the load of that symbol, 8 x (sample - adj) + offset taken whole.
+    """
+    plan = []
+
+    # climb with adj -128 (offset + 1,024 a symbol), then fall with adj +127
+    for chan, adj in ((3, -128), (4, 127)):
+        offset = 0
+        for index in range(40):
+            loaded = (0 if index == 0 else offset) - 8 * adj
+            plan.append((directed_symbol(chan, adj=adj, restart=(index == 0), g_err=0), loaded))
+            offset = max(-32768, min(32767, loaded))
+
+    # acquisition symbols late by 40 samples never move the window
+    plan.append((directed_symbol(5, restart=True, g_err=0), 0))
+    for _ in range(6):
+        plan.append((directed_symbol(5, acq=True, g_err=40), 0))
+
+    # data symbols late by 40 move it on the second agreeing symbol
+    plan.append((directed_symbol(5, g_err=40), 0))
+    plan.append((directed_symbol(5, g_err=40), 0))
+    plan.append((directed_symbol(5, g_err=0), 40))
+    return plan
+
+
 def loops_vectors(rng):
     contexts = [loops.new_context() for _ in range(8)]
-    plan = [rng.randrange(8) for _ in range(600)] + [7] * 600 + list(range(8))
+    plan = [(chan, None, None) for chan in [rng.randrange(8) for _ in range(600)] + [7] * 600 + list(range(8))]
+    plan += [(inputs["chan"], inputs, loaded) for inputs, loaded in directed_plan()]
     lines = []
     saturated = 0
-    for index, chan in enumerate(plan):
-        inputs = symbol_inputs(rng, chan, drift_only=(600 <= index < 1200))
+    misses = 0
+    for index, (chan, directed, loaded) in enumerate(plan):
+        inputs = directed or symbol_inputs(rng, chan, drift_only=(600 <= index < 1200))
         cfg = {"gain_t": rng.randrange(16), "gain_f": rng.randrange(16)}
         if 600 <= index < 1200:
             cfg["gain_t"] = 0
         shadow = loops.load(contexts[chan], inputs["adj"], inputs["restart"])
+
+        # hold the model to the specification on the directed symbols
+        if loaded is not None and shadow["offset"] != loaded:
+            misses += 1
+            print("make_vectors: vector %d channel %d loads offset %d, the specification gives %d"
+                  % (index, chan, shadow["offset"], loaded))
         saturated += shadow["delta"] in (-(1 << 23), (1 << 23) - 1)
         contexts[chan], status = loops.update(contexts[chan], inputs, cfg)
         fields = [
             (chan, 3), (inputs["adj"], 8), (inputs["restart"], 1), (inputs["size"], 3),
             (inputs["ng"], 14), (inputs["rs_adv"], 16), (inputs["g_valid"], 1),
-            (inputs["g_err"], 12), (inputs["p1_found"], 1),
+            (inputs["g_err"], 12), (inputs["acq"], 1), (inputs["p1_found"], 1),
             (inputs["p1_corr"][0], 16), (inputs["p1_corr"][1], 16),
             (inputs["pl_valid"], 1),
             (inputs["pl_a"][0], 28), (inputs["pl_a"][1], 28),
             (inputs["pl_b"][0], 28), (inputs["pl_b"][1], 28),
             (cfg["gain_t"], 4), (cfg["gain_f"], 4),
-            (shadow["offset"], 16), (shadow["freq"], 32), (shadow["delta"], 24),
+            (shadow["offset"], 17), (shadow["freq"], 32), (shadow["delta"], 24),
             (status["tlock"], 1), (status["flock"], 1), (status["restored"], 1),
             (status["terr"], 12), (status["ferr"], 16), (status["drift"], 12),
         ]
         lines.append(" ".join("%x" % mask(v, b) for v, b in fields))
-    return lines, saturated
+    return lines, saturated, misses
 
 
 def main():
@@ -108,12 +155,15 @@ def main():
             handle.write("%x %x %x\n" % (mask(x, 29), mask(y, 29), angle & 0xFFFFF))
 
     print("make_vectors: loop updates")
-    lines, saturated = loops_vectors(rng)
+    lines, saturated, misses = loops_vectors(rng)
     with open(os.path.join(args.out, "loops.txt"), "w") as handle:
         handle.write("%d\n" % len(lines))
         for line in lines:
             handle.write(line + "\n")
     print("make_vectors: %d angles, %d updates, %d loads of a saturated step deviation" % (len(cordic), len(lines), saturated))
+    if misses:
+        print("make_vectors: FAIL, %d directed loads differ from the specification" % misses)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

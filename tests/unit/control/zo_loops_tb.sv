@@ -9,9 +9,10 @@ module zo_loops_tb;
   logic [2:0]  ctx_chan = '0;
   logic [7:0]  ctx_adj = '0;
   logic        sym_restart = 1'b0;
+  logic        sym_acq = 1'b0;
   logic [2:0]  sym_size = '0;
   logic [13:0] sym_guard_len = '0;
-  logic [15:0] ld_offset;
+  logic [16:0] ld_offset;
   logic [31:0] ld_freq;
   logic [23:0] ld_delta;
   logic        loops_start = 1'b0;
@@ -47,7 +48,7 @@ module zo_loops_tb;
     .ctx_chan      (ctx_chan),
     .ctx_adj       (ctx_adj),
     .sym_restart   (sym_restart),
-    .sym_acq       (p1_found),
+    .sym_acq       (sym_acq),
     .sym_size      (sym_size),
     .sym_guard_len (sym_guard_len),
     .ld_offset     (ld_offset),
@@ -59,7 +60,6 @@ module zo_loops_tb;
     .g_valid       (g_valid),
     .g_err         (g_err),
     .p1_found      (p1_found),
-    .p1_pos        (16'd0),
     .p1_corr_i     (p1_corr_i),
     .p1_corr_q     (p1_corr_q),
     .pl_valid      (pl_valid),
@@ -93,6 +93,7 @@ module zo_loops_tb;
   logic [15:0] v_adv;
   logic        v_gvalid;
   logic [11:0] v_gerr;
+  logic        v_acq;
   logic        v_p1;
   logic [15:0] v_p1i;
   logic [15:0] v_p1q;
@@ -103,7 +104,7 @@ module zo_loops_tb;
   logic [27:0] v_bq;
   logic [3:0]  v_gaint;
   logic [3:0]  v_gainf;
-  logic [15:0] e_offset;
+  logic [16:0] e_offset;
   logic [31:0] e_freq;
   logic [23:0] e_delta;
   logic        e_tlock;
@@ -148,8 +149,8 @@ module zo_loops_tb;
     rst_n <= 1'b1;
     @(negedge clk);
     for (int n = 0; n < count; n++) begin
-      void'($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                    v_chan, v_adj, v_restart, v_size, v_ng, v_adv, v_gvalid, v_gerr, v_p1,
+      void'($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    v_chan, v_adj, v_restart, v_size, v_ng, v_adv, v_gvalid, v_gerr, v_acq, v_p1,
                     v_p1i, v_p1q, v_plvalid, v_ai, v_aq, v_bi, v_bq, v_gaint, v_gainf));
       void'($fscanf(file, "%h %h %h %h %h %h %h %h %h\n",
                     e_offset, e_freq, e_delta, e_tlock, e_flock, e_restored, e_terr, e_ferr, e_drift));
@@ -158,6 +159,7 @@ module zo_loops_tb;
       ctx_chan      <= v_chan;
       ctx_adj       <= v_adj;
       sym_restart   <= v_restart;
+      sym_acq       <= v_acq;
       sym_size      <= v_size;
       sym_guard_len <= v_ng;
       cfg_gain_t    <= v_gaint;

@@ -20,7 +20,7 @@ module zo_seq_tb;
   logic        ctx_save;
   logic [2:0]  ctx_chan;
   logic [7:0]  ctx_adj;
-  logic [15:0] ld_offset = '0;
+  logic [16:0] ld_offset = '0;
   logic        sym_start;
   logic [2:0]  sym_chan;
   logic [2:0]  sym_size;
@@ -42,6 +42,8 @@ module zo_seq_tb;
   logic        loops_start;
   logic        loops_done = 1'b0;
   logic        p1_found = 1'b0;
+  logic [15:0] p1_pos = '0;
+  logic [31:0] p1_position;
   logic        st_tlock = 1'b0;
   logic        st_flock = 1'b0;
   logic        st_restored = 1'b0;
@@ -99,12 +101,13 @@ module zo_seq_tb;
   bit  loops_running;
   bit  wr_settled;
   logic [63:0] expected_fields;
+  logic [31:0] expected_position = '0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     loops_done <= 1'b0;
     if (ctx_load) begin
-      ld_offset <= 16'($urandom);
+      ld_offset <= 17'($urandom);
     end
     if (sym_start) begin
       rs_done        <= 1'b0;
@@ -122,6 +125,7 @@ module zo_seq_tb;
       pl_delay       = $urandom_range(2, 300);
       queue_time     = $urandom_range(1, 12);
       p1_found       <= 1'($urandom);
+      p1_pos         <= 16'($urandom);
       fft_sat_count  <= 8'($urandom);
       sym_drop_count <= 4'($urandom);
     end else begin
@@ -227,6 +231,13 @@ module zo_seq_tb;
         expected_fields[2:0]   = current[2:0];
         expected_fields[6:3]   = current[63:60];
         expected_fields[7]     = p1_found;
+        if (p1_found) begin
+          expected_position = '0;
+          expected_position[17:0]  = 18'($signed(ld_offset)) + 18'(p1_pos);
+          expected_position[22:20] = current[2:0];
+          expected_position[27:24] = current[63:60];
+          expected_position[31]    = 1'b1;
+        end
         expected_fields[9]     = st_tlock;
         expected_fields[10]    = st_flock;
         expected_fields[11]    = st_restored;
@@ -255,6 +266,9 @@ module zo_seq_tb;
           if (loaded || started) fail("invalid descriptor started a symbol");
         end
         if (stat_data !== expected) fail($sformatf("status %h, expected %h", stat_data, expected));
+        if (p1_position !== expected_position) begin
+          fail($sformatf("p1_position %h, expected %h", p1_position, expected_position));
+        end
         if (symbol_count != 32'(taken)) fail($sformatf("symbol_count %0d, expected %0d", symbol_count, taken));
         taken++;
         status_count++;
@@ -333,6 +347,8 @@ module zo_seq_tb;
     @(negedge clk);
     in_reset  = 0;
     if (symbol_count != 0) fail("symbol_count not cleared by reset");
+    if (p1_position != 0) fail("p1_position not cleared by reset");
+    expected_position = '0;
     repeat (64) @(negedge clk);
     rd_draining <= 1'b0;
   endtask
