@@ -152,6 +152,25 @@ number in ``adj``: the block subtracts ``8 x adj`` samples from the offset, so
 the symbol is read where it was before your correction. With ``adj`` at 0 the
 block alone follows the drift.
 
+Acquisition
+-----------
+
+With the acquisition bit set, the block also runs the P1 detector on the
+``Ng + N`` resampled samples of the symbol. On such a symbol the guard error is
+reported but never moves the window, so if you issue a channel's acquisition
+descriptors back to back (sample address advanced by ``(Ng + N) / 8`` words,
+``adj`` at 0), the detector sees one continuous stream and finds a P1 that
+straddles two windows. A window whose largest P1 metric is its last sample
+reports nothing, because the peak lies beyond it.
+
+When a P1 is found, the status word's p1 bit is 1 and P1_POSITION holds the
+coarse timing estimate, with the channel and tag of that symbol. The metric
+peaks at the last sample of the P1 symbol, which lies at sample address
+``8 x (sample - adj) + position``, so the P1 symbol starts 2,047 samples
+earlier. The register keeps its value until another acquisition symbol finds a
+P1, so read it after the status word that reports the P1 and before the next
+acquisition symbol ends. The tag tells you which symbol the value belongs to.
+
 Read requests and tags
 ----------------------
 
@@ -185,6 +204,9 @@ address    name            access  domain      content
 0x0118     DROP_COUNT      RO      clk         15:0 responses dropped since reset,
                                                saturating
 0x011C     SYMBOL_COUNT    RO      clk         31:0 status words sent since reset
+0x0120     P1_POSITION     RO      clk         17:0 position of the last P1 found,
+                                               signed samples, 22:20 its channel,
+                                               27:24 its tag, 31 a P1 was found
 0x0140     CP_TABLE0       RW      clk         7:0 first CP word, 26:16 count, for 1K;
   to                                           0x0144 is 2K and so on to 0x0154 (32K)
 0x0154

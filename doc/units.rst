@@ -89,7 +89,7 @@ port, without changing this page.
      output logic        ctx_load, ctx_save,
      output logic [2:0]  ctx_chan,
      output logic [7:0]  ctx_adj,          // descriptor adj, signed words
-     input  logic [15:0] ld_offset,        // signed samples, from zo_loops
+     input  logic [16:0] ld_offset,        // signed samples, from zo_loops
      output logic        sym_start,
      output logic [2:0]  sym_chan, sym_size,
      output logic [13:0] sym_guard_len,
@@ -104,13 +104,15 @@ port, without changing this page.
      output logic        loops_start,
      input  logic        loops_done,
      input  logic        p1_found,
+     input  logic [15:0] p1_pos,
      input  logic        st_tlock, st_flock, st_restored,
      input  logic [11:0] st_terr,
      input  logic [15:0] st_ferr,
      input  logic [11:0] st_drift,
      input  logic [7:0]  fft_sat_count,
      input  logic [3:0]  sym_drop_count,
-     output logic [31:0] symbol_count
+     output logic [31:0] symbol_count,
+     output logic [31:0] p1_position       // P1_POSITION register
    );
 
    module zo_loops (
@@ -121,7 +123,7 @@ port, without changing this page.
      input  logic        sym_restart, sym_acq,
      input  logic [2:0]  sym_size,
      input  logic [13:0] sym_guard_len,
-     output logic [15:0] ld_offset,
+     output logic [16:0] ld_offset,
      output logic [31:0] ld_freq,
      output logic [23:0] ld_delta,
      input  logic        loops_start,
@@ -130,7 +132,6 @@ port, without changing this page.
      input  logic        g_valid,
      input  logic [11:0] g_err,            // signed, samples
      input  logic        p1_found,
-     input  logic [15:0] p1_pos,
      input  logic [15:0] p1_corr_i, p1_corr_q,
      input  logic        pl_valid,
      input  logic [27:0] pl_a_i, pl_a_q, pl_b_i, pl_b_q,
@@ -324,6 +325,7 @@ port, without changing this page.
      input  logic        rd_draining,
      input  logic [15:0] drop_count,
      input  logic [31:0] symbol_count,
+     input  logic [31:0] p1_position,
      output logic        cp_req, cp_write,
      output logic [9:0]  cp_addr,
      output logic [31:0] cp_wdata,

@@ -14,6 +14,7 @@ module zo_core_regs (
   input  logic        rd_draining,
   input  logic [15:0] drop_count,
   input  logic [31:0] symbol_count,
+  input  logic [31:0] p1_position,
   output logic        cp_req,
   output logic        cp_write,
   output logic [9:0]  cp_addr,
@@ -56,7 +57,7 @@ module zo_core_regs (
   assign index = reg_addr[6:2];
   assign table_entry = register_page & reg_addr[6] & (reg_addr[5:2] <= 4'd5) & ~reg_addr[7];
   assign table_index = reg_addr[4:2];
-  assign mapped = table_entry | (register_page & ~reg_addr[7] & ~reg_addr[6] & ~reg_addr[5]);
+  assign mapped = table_entry | (register_page & ~reg_addr[7] & ~reg_addr[6] & (~reg_addr[5] | reg_addr[4:2] == 3'd0));
   assign store = reg_req & reg_write & mapped;
 
   // Write the registers
@@ -163,6 +164,9 @@ module zo_core_regs (
         end
         5'd7: begin
           read_value = symbol_count;
+        end
+        5'd8: begin
+          read_value = p1_position;
         end
         default: begin
         end

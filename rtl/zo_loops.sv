@@ -12,7 +12,7 @@ module zo_loops (
   input  logic        sym_acq,
   input  logic [2:0]  sym_size,
   input  logic [13:0] sym_guard_len,
-  output logic [15:0] ld_offset,
+  output logic [16:0] ld_offset,
   output logic [31:0] ld_freq,
   output logic [23:0] ld_delta,
   input  logic        loops_start,
@@ -21,7 +21,6 @@ module zo_loops (
   input  logic        g_valid,
   input  logic [11:0] g_err,
   input  logic        p1_found,
-  input  logic [15:0] p1_pos,
   input  logic [15:0] p1_corr_i,
   input  logic [15:0] p1_corr_q,
   input  logic        pl_valid,
@@ -119,12 +118,14 @@ module zo_loops (
 
   // load shadow registers
   logic        load_clear;
-  logic [15:0] load_offset;
-  logic [15:0] adj_samples;
+  logic [16:0] load_offset;
+  logic [16:0] adj_samples;
 
+  // Keep the difference in 17 bits, because adj can move a saturated offset
+  // past the 16-bit range for this one symbol.
   assign load_clear  = sym_restart || !entry_valid[ctx_chan];
-  assign load_offset = load_clear ? 16'd0 : entry_offset[ctx_chan];
-  assign adj_samples = {{5{ctx_adj[7]}}, ctx_adj, 3'b000};
+  assign load_offset = load_clear ? 17'd0 : 17'($signed(entry_offset[ctx_chan]));
+  assign adj_samples = {{6{ctx_adj[7]}}, ctx_adj, 3'b000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,8 +160,10 @@ module zo_loops (
   logic        early;
   logic        apply;
 
-  assign late  = g_valid && ($signed(g_err) > 12'sd2);
-  assign early = g_valid && ($signed(g_err) < -12'sd2);
+  // Ignore the guard error of an acquisition window, so that the next window
+  // starts where this one ended and the P1 sums carry on.
+  assign late  = g_valid && !sym_acq && ($signed(g_err) > 12'sd2);
+  assign early = g_valid && !sym_acq && ($signed(g_err) < -12'sd2);
   assign apply = (late && pending[0]) || (early && pending[1]);
 
   // capture at loops_start

@@ -19,7 +19,7 @@ module zo_seq
   output logic        ctx_save,
   output logic [2:0]  ctx_chan,
   output logic [7:0]  ctx_adj,
-  input  logic [15:0] ld_offset,
+  input  logic [16:0] ld_offset,
   output logic        sym_start,
   output logic [2:0]  sym_chan,
   output logic [2:0]  sym_size,
@@ -41,6 +41,7 @@ module zo_seq
   output logic        loops_start,
   input  logic        loops_done,
   input  logic        p1_found,
+  input  logic [15:0] p1_pos,
   input  logic        st_tlock,
   input  logic        st_flock,
   input  logic        st_restored,
@@ -49,7 +50,8 @@ module zo_seq
   input  logic [11:0] st_drift,
   input  logic [7:0]  fft_sat_count,
   input  logic [3:0]  sym_drop_count,
-  output logic [31:0] symbol_count
+  output logic [31:0] symbol_count,
+  output logic [31:0] p1_position
 );
 
   typedef enum logic [3:0] {
@@ -290,6 +292,21 @@ module zo_seq
       stat_data[STAT_DRIFT_LSB +: 12]    <= st_drift;
       stat_data[STAT_SAT_LSB +: 8]       <= fft_sat_count;
       stat_data[STAT_DROP_LSB +: 4]      <= sym_drop_count;
+    end
+  end
+
+  // P1 position of the last acquisition symbol that found one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_position <= '0;
+    end else if (state == SAVE && p1_found) begin
+      p1_position[17:0]  <= 18'($signed(ld_offset)) + 18'(p1_pos);
+      p1_position[19:18] <= 2'b00;
+      p1_position[22:20] <= sym_chan;
+      p1_position[23]    <= 1'b0;
+      p1_position[27:24] <= sym_tag;
+      p1_position[30:28] <= 3'b000;
+      p1_position[31]    <= 1'b1;
     end
   end
 

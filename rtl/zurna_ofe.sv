@@ -110,6 +110,7 @@ module zurna_ofe #(
   logic [15:0] drop_count;
   logic [3:0]  sym_drop_count;
   logic [31:0] symbol_count;
+  logic [31:0] p1_position;
   logic        ctx_load;
   logic        ctx_save;
   logic [2:0]  ctx_chan;
@@ -128,7 +129,7 @@ module zurna_ofe #(
   logic        loops_done;
 
   // loop context
-  logic [15:0] ld_offset;
+  logic [16:0] ld_offset;
   logic [31:0] ld_freq;
   logic [23:0] ld_delta;
 
@@ -273,6 +274,7 @@ module zurna_ofe #(
     .rd_draining    (rd_draining),
     .drop_count     (drop_count),
     .symbol_count   (symbol_count),
+    .p1_position    (p1_position),
     .cp_req         (cp_req),
     .cp_write       (cp_write),
     .cp_addr        (cp_addr),
@@ -330,6 +332,7 @@ module zurna_ofe #(
     .loops_start      (loops_start),
     .loops_done       (loops_done),
     .p1_found         (p1_found),
+    .p1_pos           (p1_pos),
     .st_tlock         (st_tlock),
     .st_flock         (st_flock),
     .st_restored      (st_restored),
@@ -338,7 +341,8 @@ module zurna_ofe #(
     .st_drift         (st_drift),
     .fft_sat_count    (fft_sat_count),
     .sym_drop_count   (sym_drop_count),
-    .symbol_count     (symbol_count)
+    .symbol_count     (symbol_count),
+    .p1_position      (p1_position)
   );
 
   // symbol length, Ng + N
@@ -370,7 +374,6 @@ module zurna_ofe #(
     .g_valid       (g_valid),
     .g_err         (g_err),
     .p1_found      (p1_found),
-    .p1_pos        (p1_pos),
     .p1_corr_i     (p1_corr_i),
     .p1_corr_q     (p1_corr_q),
     .pl_valid      (pl_valid),

@@ -55,7 +55,8 @@ state         action
 ============  ===============================================================
 
 The sample base is ``sym_sample_base = 8 x sample + ld_offset`` (23 bits,
-wrapping), where ``ld_offset`` already holds ``-8 x adj``. The main stream
+wrapping), where ``ld_offset`` is the channel's offset minus ``8 x adj``,
+17 bits signed, so that it never wraps. The main stream
 starts one sample earlier, at ``ms_addr = sym_sample_base - 1``, because the
 resampler needs ``x[-1]`` for its first output, and it runs for
 ``ms_count = Ng + N + 64`` samples.
@@ -195,7 +196,9 @@ The status outputs are ``st_terr = terr``, ``st_ferr = ferr``,
 ``st_flock = pl_valid and |ferr| < 256`` and ``st_restored``, which is 1 when
 the loaded entry was valid and ``sym_restart`` was 0. ``ctx_save`` writes O',
 F', D', the jump bit, the pending direction and valid = 1 for ``ctx_chan``.
-``p1_pos`` and ``sym_acq`` are not used by the update.
+On a symbol with ``sym_acq`` the guard error is reported but its direction
+counts as none, so the window is never moved by a guard correction and the
+next acquisition window of the channel starts where this one ended.
 
 CORDIC
 ------

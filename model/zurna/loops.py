@@ -63,7 +63,7 @@ def load(ctx, adj, restart):
     clear = restart or not ctx["valid"]
     offset = 0 if clear else ctx["offset"]
     return {
-        "offset": _wrap(offset - 8 * adj, 16),
+        "offset": offset - 8 * adj,
         "freq": 0 if clear else ctx["freq"],
         "delta": 0 if clear else ctx["delta"],
         "jump": False if clear else ctx["jump"],
@@ -89,7 +89,7 @@ def update(ctx, inputs, cfg):
     """Update one channel's loops after a symbol.
 
     ctx holds valid, offset, freq, delta, jump and pending. inputs holds adj, restart,
-    size, ng, rs_adv, g_valid, g_err, p1_found, p1_corr (i, q), pl_valid,
+    size, ng, rs_adv, g_valid, g_err, acq, p1_found, p1_corr (i, q), pl_valid,
     pl_a and pl_b (i, q). cfg holds gain_t and gain_f.
     """
     shadow = load(ctx, inputs["adj"], inputs["restart"])
@@ -97,9 +97,9 @@ def update(ctx, inputs, cfg):
     log2n = 10 + size
     n_total = inputs["ng"] + (1024 << size)
 
-    # timing error, applied when two symbols agree on its direction
+    # timing error, applied when two data symbols agree on its direction
     terr = inputs["g_err"] if inputs["g_valid"] else 0
-    terr_direction = direction(terr)
+    terr_direction = 0 if inputs["acq"] else direction(terr)
     apply = terr_direction != 0 and terr_direction == shadow["pending"]
     offset = _sat(shadow["offset"] + inputs["rs_adv"] - n_total + (terr if apply else 0), 16)
 

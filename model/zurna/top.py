@@ -119,6 +119,7 @@ def new_state():
         "guard": [guard.empty_context() for _ in range(8)],
         "pilot": [{"valid": False, "carrier": 0, "size": 0} for _ in range(8)],
         "p1": p1.empty_context(),
+        "p1_position": 0,
     }
 
 
@@ -143,7 +144,12 @@ def run_symbol(memory, fields, cfg, state, trace=None):
     # P1 on acquisition symbols
     p1_found, p1_corr = False, (0, 0)
     if fields["acq"]:
-        p1_found, _, p1_corr, state["p1"] = p1.run(resampled, base, state["p1"], cfg["p1_thresh"], chan, restart=fields["restart"])
+        p1_found, p1_pos, p1_corr, state["p1"] = p1.run(resampled, base, state["p1"], cfg["p1_thresh"], chan, restart=fields["restart"])
+
+        # P1_POSITION register
+        if p1_found:
+            position = (shadow["offset"] + p1_pos) & 0x3FFFF
+            state["p1_position"] = position | (chan << 20) | (fields["tag"] << 24) | (1 << 31)
 
     # guard correlation on the raw samples
     g_valid, g_err, _, state["guard"][chan] = guard.run(memory.samples, base, size, ng, fields["restart"],
@@ -165,7 +171,7 @@ def run_symbol(memory, fields, cfg, state, trace=None):
     inputs = {
         "adj": fields["adj"], "restart": fields["restart"], "size": size, "ng": ng,
         "rs_adv": advance, "g_valid": g_valid, "g_err": g_err,
-        "p1_found": p1_found, "p1_corr": p1_corr,
+        "acq": fields["acq"], "p1_found": p1_found, "p1_corr": p1_corr,
         "pl_valid": pl_valid, "pl_a": pl_a, "pl_b": pl_b,
     }
     state["loops"][chan], loop_status = loops.update(state["loops"][chan], inputs,
