@@ -171,9 +171,10 @@ Resets
 port         clock   hook-up
 ===========  ======  =========================================================
 ``rst_n``    clk     core reset, active low, held low for at least four ``clk``
-                     cycles with the clock running
+                     cycles and two ``hclk`` cycles with both clocks running
 ``hresetn``  hclk    fabric reset, active low, held low for at least four
-                     ``hclk`` cycles with the clock running
+                     ``hclk`` cycles and two ``clk`` cycles with both clocks
+                     running
 ===========  ======  =========================================================
 
 Each reset passes a synchronizer inside the block, so you may assert and
@@ -200,15 +201,13 @@ port           width  hook-up
 
 Every flop is on one of 16 chains, except the synchronizer stages. In shift,
 both clock ports carry the same 250 MHz tester clock, and ``scan_mode`` and
-``scan_en`` are held high. In r16 the chains hold 1,333 or 1,334 flops,
-chain 2 starts with the 104 ``hclk`` flops and holds the only lock-up latch,
-and every chain inverts once for each flop, so the ten chains of 1,333
-flops return the complement of what they take. The chains are stitched by
+``scan_en`` are held high. In r25 the chains hold 1,333 or 1,334 flops,
+chain 2 holds the only lock-up latch, and every chain inverts once for each
+flop, so chains 6 to 15 return the complement of what they take. The
+chains are stitched by
 location in every run, so take their lengths and end flops from
 ``zurna_ofe_scan_chains.txt`` of the run that you integrate. Shift setup has
-+2,107.8 ps on ``clk`` and +1,864.4 ps on ``hclk`` at SS, and shift hold
-misses by 3.2 ps at FF on the same four endpoints as the functional mode
-(r16 sign-off).
++1,782.0 ps at SS and shift hold +3.1 ps at FF (r25 sign-off).
 
 Memory controller
 -----------------
@@ -218,8 +217,8 @@ budgets 355 ps of each ``clk`` cycle to the controller on every memory port, in
 and out, and drives or loads a pin with at most 4 fF of wire.
 
 * Answer read requests in order, with the request's tag, at most one response
-  a cycle and within 64 cycles of the request being taken. Responses cannot be
-  stalled.
+  a cycle and at most 64 cycles after the edge that takes the request.
+  Responses cannot be stalled.
 * A read must return the data of every write taken before the read request, on
   either port. The block writes intermediate data for sizes above 4K and reads
   it back soon after, and it relies on this rule for every word.

@@ -96,8 +96,10 @@ bits        field        meaning
 6:3         tag          from the descriptor
 7           p1           a P1 symbol was found (acquisition symbols only)
 8           error        the descriptor was invalid
-9           tlock        timing loop locked
-10          flock        frequency loop locked
+9           tlock        this symbol's guard error is valid and within
+                         +-2 samples
+10          flock        this symbol's pilot comparison is valid and
+                         ``|ferr|`` < 256
 11          restored     the channel's loop context from its previous symbol
                          was used (not its first symbol since reset, and no
                          restart)
@@ -132,7 +134,7 @@ also writes and reads back the intermediate region, N / 8 words from
 The block relies on these rules of the memory side:
 
 * Read responses come back in request order, one per cycle at most, with the
-  request's tag, within 64 cycles of the request being taken.
+  request's tag, at most 64 cycles after the edge that takes the request.
 * A read returns the data of every write taken before the read request, on
   either port.
 * The samples from ``8 x (sample - adj) + offset - N - Ng`` to
@@ -140,7 +142,8 @@ The block relies on these rules of the memory side:
   descriptor is issued and stay unchanged until its status word is taken.
 * A channel's carriers stay unchanged until the status word of that channel's
   next symbol is taken, because the block reads the previous symbol's
-  continual pilots from them.
+  continual pilots from them. A channel's next symbol therefore writes its
+  carriers to another address.
 
 Timing ownership
 ----------------
@@ -150,7 +153,9 @@ the resampler's drift and the timing loop's correction. If you move the sample
 address by a whole number of words to follow the reported timing, put that
 number in ``adj``: the block subtracts ``8 x adj`` samples from the offset, so
 the symbol is read where it was before your correction. With ``adj`` at 0 the
-block alone follows the drift.
+block alone follows the drift until the offset saturates at +-32,767 samples.
+Beyond that, you follow the drift by moving the sample address and setting
+``adj``.
 
 Read requests and tags
 ----------------------
@@ -193,7 +198,8 @@ address    name            access  domain      content
 0x1FFC
 =========  ==============  ======  ==========  ========================================
 
-Every core register resets to 0. A write to INTER_BASE, SHIFT, P1_THRESH,
+Every core register resets to 0. Bits outside a register's fields are ignored
+on write and read as 0. A write to INTER_BASE, SHIFT, P1_THRESH,
 GAINS or a CP_TABLE register while a symbol is in flight is kept and takes
 effect at the next descriptor. Clearing ENABLE lets the symbol in flight
 finish.
@@ -220,8 +226,9 @@ Resets
 ------
 
 Each reset is asserted and released on edges of its own clock, through a
-two-stage synchronizer, and the clock must run for at least four cycles while
-the reset is low. Counting the first edge at which the synchronizer sees the
+two-stage synchronizer. Hold each reset low for at least four cycles of its
+own clock and two of the other, with both clocks running. Counting the first
+edge at which the synchronizer sees the
 new level as edge 1, the port handshake flops change at edge 3 and the rest of
 the domain at edge 4. A domain has left reset after edge 3 following the rise
 of its reset, and a transfer whose address or valid cycle follows that edge is

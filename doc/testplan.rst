@@ -65,7 +65,8 @@ these rules.
   when its descriptor was taken). An invalid descriptor causes no read and no
   write, and no read or write is made while no symbol is in flight.
 * Read tags count up by one modulo 64, at most 64 reads are outstanding, and
-  the model answers every read within 64 cycles.
+  the model answers every read at most 64 cycles after the edge that takes
+  it.
 * ``stat_valid``, ``mem_rd_req_valid`` and ``mem_wr_valid`` hold with stable
   data until they are taken. This also holds at the first and second ``clk``
   edges after ``rst_n`` falls, because the port flops are reset only at the

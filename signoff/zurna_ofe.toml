@@ -53,13 +53,13 @@ reason = "four-phase handshake: request to clk, acknowledge and the core's reset
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.stage1"]
-reason = "fabric reset, asynchronous assertion and synchronous release in zo_reset_sync"
+reason = "fabric reset, asserted and released on hclk edges in zo_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-reason = "core reset, asynchronous assertion and synchronous release in zo_reset_sync"
+reason = "core reset, asserted and released on clk edges in zo_reset_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -97,20 +97,20 @@ cycle.
 item                    cycles  interval
 ======================  ======  ===============================================
 context prefetch        5       acceptance to ``sym_start``
-first read latency      74      ``sym_start`` to the first derotated sample
+first read latency      73      ``sym_start`` to the first derotated sample
 front-end pipeline      16      derotator and Farrow stages to ``rs_done``
 guard search tail       0       128 samples past the symbol, under the FFT
 stage drains            660     ``rs_done`` to ``fft_done``, less the
                                 butterfly cycles (:doc:`fft`)
 write tail              1       ``fft_done`` to the last carrier write taken
 pilot estimate          0       ``pl_done`` one cycle after ``fft_done``
-to the last carrier     756     acceptance to the last carrier write, 30,452
+to the last carrier     755     acceptance to the last carrier write, 30,451
                                 cycles in all
 loop update             172     ``wr_idle`` settle, ``loops_start`` and 168
                                 cycles of update
 status                  5       ``ctx_save``, ``stat_valid``, the take and the
                                 return of ``desc_ready``
-per symbol              933     acceptance to acceptance, 30,629 in all
+per symbol              932     acceptance to acceptance, 30,628 in all
 ======================  ======  ===============================================
 
 Loop update
@@ -144,9 +144,9 @@ width. ``N = 1024 << size`` and ``log2 N = 10 + size``.
 
 #. Timing error. ``terr = g_err`` when ``g_valid`` is 1, else 0. Its
    direction is late when ``terr > 2``, early when ``terr < -2``, else none.
-   The correction is applied only when this symbol's direction equals the
-   stored pending direction, so that a single outlier of the guard
-   correlator does not move the window.
+   The correction is applied only when this symbol's direction is late or
+   early and equals the stored pending direction, so that a single outlier
+   of the guard correlator does not move the window.
 #. Offset. ``O' = sat16(ld_offset + rs_adv - (Ng + N) + c)`` with ``c = terr``
    when the correction is applied, else 0. The stored pending direction
    becomes none after a correction, else this symbol's direction. The jump
@@ -168,7 +168,10 @@ width. ``N = 1024 << size`` and ``log2 N = 10 + size``.
    A window that moves late by one sample per symbol against the pilots gives
    a drift of about 1,720 units when the pilots span 83% of the band, so the
    step at gain 0 corrects between 85% (guard 1/128) and 105% (guard 1/4) of
-   the rate error.
+   the rate error. The drift is unambiguous within +-2,048 units, about
+   +-1.19 samples a symbol, so the loop follows a sampling clock offset ``e``
+   only while ``|e| x (Ng + N)`` stays below that, which is about 36 ppm at
+   32K with guard 1/128.
 #. Hold. When the loaded jump bit is set, the previous symbol's window moved
    by a whole number of samples, so the pilot comparison is not usable. The
    ferr and drift terms are then left out of F' and D', and ferr and drift

@@ -253,13 +253,13 @@ N       butterfly cycles   total       added cycles
 
 Above 4K every batch load and store moves 512 words at one word per cycle, and
 nothing overlaps the butterflies. At 32K there are 48 such transfers and 120
-stage drains. A read latency of 0 means that the response comes in the cycle
-after the request is taken.
+stage drains. The read latency counts the cycles from the edge that takes a
+read request to the edge that takes its response.
 
 =======  ============  =======  ================  ============  ==========
 N        read latency  total    butterfly cycles  stage drains  batch I/O
 =======  ============  =======  ================  ============  ==========
-32,768   0             271,985  245,760           1,440         24,785
+32,768   2             271,985  245,760           1,440         24,785
 32,768   64            273,809  245,760           1,440         26,609
 =======  ============  =======  ================  ============  ==========
 

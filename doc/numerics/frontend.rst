@@ -193,8 +193,9 @@ sum of the absolute Lagrange weights is at most 12 for ``s2``, 13.5 for
 ``s1`` and 1.25 for the output, so ``|h|`` stays within
 ``6 * 1.25 * 2**15`` plus a few units of rounding error, under ``2**18``. The division by six therefore never meets a tie, because
 ``K`` is odd, and it returns ``h / 6`` rounded to nearest, since
-``|h| / (3 * 2**19)`` is below 1/6. The output can exceed the input range by
-a quarter at ``mu = 0.5``, so the saturation does act.
+``|h| / (3 * 2**19)`` is below 1/6. The derotator keeps every input
+within +-23,171 (Rotation and rounding), so the output stays within
+about +-28,964 and the 16-bit saturation never acts.
 
 Each multiply is a carry-save tree. The fraction is recoded into seven
 radix-4 Booth digits, once per stage for both components, and each digit

@@ -124,8 +124,8 @@ Post-reset drain
 For 64 cycles after ``rst_n`` rises, ``rd_draining`` is high and no read is
 issued. The sequencer keeps ``desc_ready`` low for that time. No read is
 outstanding then, so every response that arrives is dropped and counted. A
-read taken before the reset is answered within 64 cycles of being taken, so
-every stale response falls inside the drain.
+read taken before the reset is answered at most 64 cycles after the edge that
+takes it, so every stale response falls inside the drain.
 
 Write port
 ----------
