@@ -50,14 +50,17 @@ loops: build/flow/3_place.odb flow/scripts/loop_report.tcl
 	$(LOOP_ENV) LOOP_DB=build/flow/3_place.odb LOOP_REPORT=build/flow/reports/3_place_loops.txt \
 	  openroad -exit -no_splash -threads 8 flow/scripts/loop_report.tcl
 
-# The loop check must fail when a named loop has no register-to-itself path.
+# The loop check must fail when a named loop has no register-to-itself path,
+# and when a loop misses a single cycle (here a 100 ps core clock).
 check-loops-bad: build/flow/3_place.odb flow/scripts/loop_report.tcl
 	@if $(LOOP_ENV) LOOP_DB=build/flow/3_place.odb LOOP_REPORT=build/flow/reports/loops_bad.txt \
-	  LOOP_GROUPS='loop_a_missing {^u_resamp/no_such_register\[}' \
+	  LOOP_GROUPS='loop_a_missing {^u_resamp/no_such_register\[} loop_b_guard {^u_guard/sum_[iq]\\?\[}' \
+	  LOOP_CLK_PERIOD=100 \
 	  openroad -exit -no_splash -threads 8 flow/scripts/loop_report.tcl > build/flow/reports/loops_bad.log 2>&1; then \
-	  echo "check-loops-bad: the check passed a missing loop"; exit 1; \
-	elif grep -q "FAIL loop_a_missing has no register-to-itself path" build/flow/reports/loops_bad.log; then \
-	  echo "check-loops-bad: the check rejected the missing loop as expected"; \
+	  echo "check-loops-bad: the check passed a missing loop and a slow one"; exit 1; \
+	elif grep -q "FAIL loop_a_missing has no register-to-itself path" build/flow/reports/loops_bad.log \
+	  && grep -q "FAIL loop_b_guard is not a single cycle" build/flow/reports/loops_bad.log; then \
+	  echo "check-loops-bad: the check rejected the missing loop and the slow one as expected"; \
 	else \
 	  echo "check-loops-bad: the check failed for another reason"; cat build/flow/reports/loops_bad.log; exit 1; \
 	fi

@@ -4,7 +4,6 @@ source flow/scripts/load.tcl
 
 set db_file $::env(LOOP_DB)
 set report_file $::env(LOOP_REPORT)
-set require_met [expr {[info exists ::env(LOOP_REQUIRE_MET)] && $::env(LOOP_REQUIRE_MET)}]
 
 # Loop groups, each a name and a pattern on register instance names
 # LOOP_GROUPS replaces the list, which the bad-input test uses.
@@ -19,6 +18,11 @@ if {[info exists ::env(LOOP_GROUPS)]} {
 }
 
 load_design $db_file flow/constraints/func.sdc slow
+
+# Shorten the core clock for the bad-input test, so that every loop misses
+if {[info exists ::env(LOOP_CLK_PERIOD)]} {
+  create_clock -name clk -period $::env(LOOP_CLK_PERIOD) [get_ports clk]
+}
 if {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""} {
   read_spef -corner slow $::env(LOOP_SPEF)
 } else {
@@ -96,14 +100,11 @@ foreach {group pattern} $groups {
     continue
   }
   set worst [lindex [lsort -real -index 0 $members] 0]
-  set verdict "single cycle"
+  puts [format "loops: %-18s %4d registers, worst slack %7.1f ps" $group [llength $members] [lindex $worst 0]]
   if {[lindex $worst 0] < 0} {
-    set verdict "single cycle, negative slack"
-    if {$require_met} {
-      set failed 1
-    }
+    puts "loops: FAIL $group is not a single cycle (negative slack)"
+    set failed 1
   }
-  puts [format "loops: %-18s %4d registers, worst slack %7.1f ps, %s" $group [llength $members] [lindex $worst 0] $verdict]
 }
 if {$failed} {
   puts "loops: FAIL"
