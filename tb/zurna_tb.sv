@@ -23,6 +23,7 @@ module zurna_tb;
   localparam logic [15:0] REG_GAINS        = 16'h0114;
   localparam logic [15:0] REG_DROP_COUNT   = 16'h0118;
   localparam logic [15:0] REG_SYMBOL_COUNT = 16'h011C;
+  localparam logic [15:0] REG_P1_POSITION  = 16'h0120;
   localparam logic [15:0] REG_CP_TABLE0    = 16'h0140;
   localparam logic [15:0] CP_WINDOW        = 16'h1000;
   localparam logic [31:0] ID_VALUE         = 32'h5A4F_4645;
@@ -1202,14 +1203,14 @@ module zurna_tb;
   task automatic test_ahb();
     logic [15:0] rw [10] = '{REG_INTER_BASE, REG_SHIFT, REG_P1_THRESH, REG_GAINS, 16'h0140, 16'h0144, 16'h0148,
                              16'h014C, 16'h0150, 16'h0154};
-    logic [15:0] ro [5] = '{REG_ID, REG_HSTATUS, REG_STATE, REG_DROP_COUNT, REG_SYMBOL_COUNT};
-    logic [15:0] unmapped [10] = '{16'h0008, 16'h00FC, 16'h0120, 16'h013C, 16'h0158, 16'h0200, 16'h0FFC, 16'h2000,
+    logic [15:0] ro [6] = '{REG_ID, REG_HSTATUS, REG_STATE, REG_DROP_COUNT, REG_SYMBOL_COUNT, REG_P1_POSITION};
+    logic [15:0] unmapped [10] = '{16'h0008, 16'h00FC, 16'h0124, 16'h013C, 16'h0158, 16'h0200, 16'h0FFC, 16'h2000,
                                    16'h8000, 16'hFFFC};
     int cp_words [8] = '{0, 1, 2, 3, 4, 5, 255, 1023};
     logic [31:0] cp_saved [8];
     logic [31:0] data;
     logic [31:0] value;
-    logic [31:0] ro_values [5];
+    logic [31:0] ro_values [6];
     int ids [$];
     bit is_error;
     bit is_aborted;
@@ -1227,9 +1228,9 @@ module zurna_tb;
       reg_expect(rw[i], 32'h0, "reset value");
     foreach (ro[i])
       reg_read(ro[i], ro_values[i]);
-    if (ro_values[2] != 0 || ro_values[3] != 0 || ro_values[4] != 0)
-      fail($sformatf("STATE 0x%08h DROP_COUNT 0x%08h SYMBOL_COUNT 0x%08h after reset", ro_values[2], ro_values[3],
-                     ro_values[4]));
+    if (ro_values[2] != 0 || ro_values[3] != 0 || ro_values[4] != 0 || ro_values[5] != 0)
+      fail($sformatf("STATE 0x%08h DROP_COUNT 0x%08h SYMBOL_COUNT 0x%08h P1_POSITION 0x%08h after reset",
+                     ro_values[2], ro_values[3], ro_values[4], ro_values[5]));
     $display("cycle %0d: reset values correct", cycle);
 
     // read and write every register
