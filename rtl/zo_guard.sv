@@ -14,6 +14,7 @@ module zo_guard
   input  logic [22:0] sym_sample_base,
   input  logic [2:0]  sym_size,
   input  logic [13:0] sym_guard_len,
+  input  logic [23:0] ld_delta,
   output logic        gs_start,
   output logic [22:0] gs_addr0,
   output logic [22:0] gs_addr1,
@@ -45,6 +46,7 @@ module zo_guard
     logic [22:0]      end_position;
     logic [2:0]       size;
     logic [13:0]      guard_len;
+    logic [15:0]      correction;
   } context_t;
 
   logic [CHANNELS-1:0] bank_valid;
@@ -55,6 +57,7 @@ module zo_guard
   logic [SUM_W-1:0] shadow_sum_i;
   logic [SUM_W-1:0] shadow_sum_q;
   logic [22:0]      shadow_end;
+  logic [15:0]      shadow_correction;
   logic             shadow_match;
 
   logic [4:0]  setup;
@@ -66,6 +69,11 @@ module zo_guard
   logic [22:0] first;
   logic [15:0] count;
   logic        sum_init;
+
+  logic [15:0]        delta_steps;
+  logic [15:0]        correction;
+  logic [15:0]        lag;
+  logic [15:0]        lag_span;
 
   logic        fire;
   logic [15:0] receive_left;
@@ -134,6 +142,7 @@ module zo_guard
   assign saved.end_position = end_position;
   assign saved.size = sym_size;
   assign saved.guard_len = sym_guard_len;
+  assign saved.correction = correction;
 
   for (genvar entry = 0; entry < CHANNELS; entry++) begin : g_bank
     logic     write;
@@ -186,6 +195,7 @@ module zo_guard
       shadow_sum_i <= loaded.sum_i;
       shadow_sum_q <= loaded.sum_q;
       shadow_end <= loaded.end_position;
+      shadow_correction <= loaded.correction;
     end
   end
 
@@ -206,6 +216,39 @@ module zo_guard
     end
   end
 
+  // Scale the step deviation to N x delta / 2**23 samples
+  always_ff @(posedge clk) begin
+    if (sym_start) begin
+      case (sym_size)
+        3'd0:    delta_steps <= {{5{ld_delta[23]}}, ld_delta[23:13]};
+        3'd1:    delta_steps <= {{4{ld_delta[23]}}, ld_delta[23:12]};
+        3'd2:    delta_steps <= {{3{ld_delta[23]}}, ld_delta[23:11]};
+        3'd3:    delta_steps <= {{2{ld_delta[23]}}, ld_delta[23:10]};
+        3'd4:    delta_steps <= {ld_delta[23], ld_delta[23:9]};
+        default: delta_steps <= ld_delta[23:8];
+      endcase
+    end
+  end
+
+  // Round half up to the lag correction k, then form N + k and Ng + N + k
+  always_ff @(posedge clk) begin
+    if (setup[0]) begin
+      correction <= {delta_steps[15], delta_steps[15:1]} + 16'(delta_steps[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup[1]) begin
+      lag <= fft_len + correction;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup[2]) begin
+      lag_span <= {2'b00, sym_guard_len} + lag;
+    end
+  end
+
   // Measure the saved end from the base
   always_ff @(posedge clk) begin
     if (setup[0]) begin
@@ -214,12 +257,13 @@ module zo_guard
     end
   end
 
-  // Restore only when the saved end lies in [base, E - 128]
+  // Restore only with the same k and the saved end in [base, E - 128]
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restore <= 1'b0;
     end else if (setup[1]) begin
       restore <= shadow_match
+              && shadow_correction == correction
               && distance[22:16] == '0
               && distance[15:0] <= restore_limit;
     end
@@ -242,9 +286,9 @@ module zo_guard
   assign gs_addr0 = first;
   assign gs_count = count;
 
-  assign gs_addr1 = first - 23'(fft_len);
+  assign gs_addr1 = first - 23'(lag);
   assign gs_addr2 = first - 23'(sym_guard_len);
-  assign gs_addr3 = first - 23'(span);
+  assign gs_addr3 = first - 23'(lag_span);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -531,6 +531,7 @@ module zurna_ofe #(
     .sym_sample_base (sym_sample_base),
     .sym_size        (sym_size),
     .sym_guard_len   (sym_guard_len),
+    .ld_delta        (ld_delta),
     .gs_start        (gs_start),
     .gs_addr0        (gs_addr0),
     .gs_addr1        (gs_addr1),

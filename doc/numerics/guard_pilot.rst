@@ -2,7 +2,7 @@ Guard correlator and pilot unit
 ===============================
 
 The guard correlator ``zo_guard`` finds the start of each symbol by
-correlating the raw samples with the samples one FFT length earlier, and the
+correlating the raw samples with the samples one symbol lag earlier, and the
 pilot unit ``zo_pilot`` compares the symbol's continual pilots (CPs) with
 those of the channel's previous symbol. Both results go to ``zo_loops``. The
 reference models are ``model/zurna/guard.py`` and ``model/zurna/pilot.py``,
@@ -16,8 +16,9 @@ Guard correlator
 Window and search range
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For a symbol with ``N = 1024 << sym_size``, ``Ng = sym_guard_len`` and
-``base = sym_sample_base``, the peak is expected at
+For a symbol with ``N = 1024 << sym_size``, ``Ng = sym_guard_len``,
+``base = sym_sample_base`` and the lag ``L = N + k`` given below, the peak is
+expected at
 
 .. code-block:: text
 
@@ -27,7 +28,7 @@ The correlation at sample ``n`` sums ``Ng`` products:
 
 .. code-block:: text
 
-   P(n) = sum over m in (n - Ng, n] of r(m) * conj(r(m - N))
+   P(n) = sum over m in (n - Ng, n] of r(m) * conj(r(m - L))
    r(m) = sat(rhe(x12(m), 4), 8)
 
 ``x12(m)`` is the raw 12-bit sample at sample address ``m``, and the rounding
@@ -41,7 +42,46 @@ The sum is kept as a moving sum, one position per bundle:
 
 .. code-block:: text
 
-   P(n) = P(n - 1) + r(n) conj(r(n - N)) - r(n - Ng) conj(r(n - Ng - N))
+   P(n) = P(n - 1) + r(n) conj(r(n - L)) - r(n - Ng) conj(r(n - Ng - L))
+
+Lag
+~~~
+
+The raw samples are taken by the receiver's clock. When that clock runs fast
+by a fraction ``e``, one transmitted sample spans ``1 + e`` raw samples and the
+guard's copy lies ``N (1 + e)`` raw samples back. Once the timing loop has
+converged, the resampler's step deviation ``delta`` equals ``e x 2**24``, so
+the unit takes its lag from it:
+
+.. code-block:: text
+
+   s = floor(delta / 2**(13 - sym_size))
+   k = floor(s / 2) + (s mod 2)
+   L = N + k
+
+``k`` is ``N x delta / 2**24`` rounded to the nearest integer, with halves
+rounded up. ``delta`` is sampled from ``ld_delta`` at ``sym_start``, as the
+resampler samples it, and ``k``, ``L`` and ``Ng + L`` are registered in the
+setup cycles before ``gs_start``. With ``delta = 0``, ``L = N``.
+
+Within the tracking range of the loops, ``|e| x (Ng + N)`` below about 1.19
+samples, ``|k| <= 1`` and the lag is at most half a sample from
+``N (1 + e)``. That residual adds little to the spread of ``g_err`` that the
+data's own self-noise gives at 0 ppm.
+
+The lag is only as good as ``delta``. Because ``k`` scales ``delta`` by ``N``,
+a step that the loops estimated on short symbols carries its error into a
+longer symbol multiplied by the ratio of the sizes. A step of -52.9 ppm left
+by two 1K symbols gives ``k = -2`` on a following 32K symbol, and with no real
+offset that symbol's peak is lost. After a channel moves to a larger FFT
+size, its first symbols can therefore report a wrong ``terr`` until the
+pilots of the new size have corrected the step. A descriptor with
+``restart`` set clears the step together with the rest of the loops.
+
+``tests/unit/guard`` places symbols of OFDM with boosted continual pilots at
+40 dB SNR at their true starts, sets ``delta`` to ``e x 2**24`` and requires
+``|g_err| <= 16`` on every symbol. It runs 4K guard 1/32 at 0, +122, +250 and
+-250 ppm and 32K guard 1/128 at 0 and +30 ppm.
 
 Formats
 ~~~~~~~
@@ -68,9 +108,9 @@ Streams
 stream         start address
 =============  =================
 ``gs_addr0``   ``n0``
-``gs_addr1``   ``n0 - N``
+``gs_addr1``   ``n0 - L``
 ``gs_addr2``   ``n0 - Ng``
-``gs_addr3``   ``n0 - Ng - N``
+``gs_addr3``   ``n0 - Ng - L``
 =============  =================
 
 ``gs_count`` is ``E + 128 - n0 + 1``. The unit takes at most one bundle every
@@ -99,7 +139,8 @@ Context and restore
 ~~~~~~~~~~~~~~~~~~~
 
 Each channel's bank entry holds the sum ``P`` at the last position, the end
-position (last position plus 1), the size code, ``Ng`` and a valid bit. At
+position (last position plus 1), the size code, ``Ng``, ``k`` (16 bits
+signed) and a valid bit. At
 ``ctx_load`` the entry is copied to the shadow registers, and at ``ctx_save``
 the working sum and end position are written back with ``valid = 1``. A core
 reset clears every valid bit.
@@ -107,7 +148,8 @@ reset clears every valid bit.
 The saved sum is restored when all of these hold:
 
 * ``sym_restart`` is 0 at ``ctx_load``,
-* the entry is valid, with the same ``N`` and ``Ng`` as the new symbol,
+* the entry is valid, with the same ``N``, ``Ng`` and ``k`` as the new
+  symbol,
 * the saved end lies in ``[base, E - 128]``, compared as the distance
   ``(end - base) mod 2**23 <= Ng + N - 129``.
 
@@ -270,9 +312,10 @@ Reference models
 function                        returns
 ==============================  ==================================================
 ``guard.run``                   ``(valid, err, metric, ctx)`` for
-                                ``(memory, base, size, ng, restart, ctx)``
+                                ``(memory, base, size, ng, restart, ctx, delta)``
 ``guard.plan``                  first position, position count and restore flag
-                                for ``(base, size, ng, restart, ctx)``
+                                for ``(base, size, ng, delta, restart, ctx)``
+``guard.lag``                   ``L`` for ``(size, delta)``
 ``pilot.run``                   ``(valid, a, b)`` for ``(cur16, prev16, positions)``
 ``pilot.size_positions``        indices of one size for
                                 ``(table, cp_base, cp_count, size)``
@@ -284,6 +327,6 @@ function                        returns
 The guard model takes ``memory`` either as a callable that maps an int64
 array of sample addresses to an ``(n, 2)`` array of raw samples, or as an
 ``(m, 2)`` array indexed by sample address. Its context is
-``{"valid", "sum", "end", "n", "ng"}``, with ``sum`` as ``(I, Q)`` and ``n``
-as ``N``. In the pilot model ``prev16`` is None when the channel has no
+``{"valid", "sum", "end", "n", "ng", "correction"}``, with ``sum`` as
+``(I, Q)``, ``n`` as ``N`` and ``correction`` as ``k``. In the pilot model ``prev16`` is None when the channel has no
 usable previous symbol, and ``a`` and ``b`` are ``(I, Q)`` arrays.

@@ -1,4 +1,4 @@
-"""Guard correlator: moving correlation at one FFT length and peak search."""
+"""Guard correlator: moving correlation at one symbol lag and peak search."""
 
 import numpy as np
 
@@ -12,7 +12,18 @@ METRIC_BITS = 32
 
 def empty_context():
     """Context of a channel after reset."""
-    return {"valid": False, "sum": (0, 0), "end": 0, "n": 0, "ng": 0}
+    return {"valid": False, "sum": (0, 0), "end": 0, "n": 0, "ng": 0, "correction": 0}
+
+
+def lag_correction(size, delta):
+    """k = N x delta / 2**24 rounded half up, delta in 2**-24 input samples."""
+    steps = int(delta) >> (13 - size)
+    return (steps >> 1) + (steps & 1)
+
+
+def lag(size, delta):
+    """Correlation lag N + k in samples."""
+    return (1024 << size) + lag_correction(size, delta)
 
 
 def round_samples(raw12):
@@ -43,7 +54,7 @@ def conjugate_product(a, b):
     return np.stack([re, im], axis=1)
 
 
-def plan(base, size, ng, restart, ctx):
+def plan(base, size, ng, delta, restart, ctx):
     """First correlation position, position count and restore decision."""
     n = 1024 << size
     span = ng + n
@@ -54,6 +65,7 @@ def plan(base, size, ng, restart, ctx):
         and not restart
         and int(ctx["n"]) == n
         and int(ctx["ng"]) == ng
+        and int(ctx["correction"]) == lag_correction(size, delta)
         and distance <= span - GUARD_TAIL - 1
     )
     skip = distance if restore else 0
@@ -62,29 +74,30 @@ def plan(base, size, ng, restart, ctx):
     return first, count, restore
 
 
-def stream_addresses(first, size, ng):
-    """Start addresses of the four streams: n, n - N, n - Ng, n - Ng - N."""
-    n = 1024 << size
+def stream_addresses(first, ng, lag_samples):
+    """Start addresses of the four streams: n, n - L, n - Ng, n - Ng - L."""
     mask = (1 << ADDRESS_BITS) - 1
-    return [first & mask, (first - n) & mask, (first - ng) & mask, (first - ng - n) & mask]
+    return [first & mask, (first - lag_samples) & mask, (first - ng) & mask, (first - ng - lag_samples) & mask]
 
 
-def run(memory, base, size, ng, restart, ctx):
+def run(memory, base, size, ng, restart, ctx, delta):
     """Correlate one symbol and search its peak.
 
     Returns (valid, err, metric, ctx). err is the peak position minus the
     expected peak base + Ng + N - 1, in samples, and metric is
-    |Re P| + |Im P| at the peak.
+    |Re P| + |Im P| at the peak. delta is the resampler step deviation
+    loaded for the symbol.
     """
     n = 1024 << size
-    first, count, restore = plan(base, size, ng, restart, ctx)
+    lag_samples = lag(size, delta)
+    first, count, restore = plan(base, size, ng, delta, restart, ctx)
     positions = first + np.arange(count, dtype=np.int64)
 
     # Products entering and leaving the window
     entering = conjugate_product(round_samples(fetch(memory, positions)),
-                                 round_samples(fetch(memory, positions - n)))
+                                 round_samples(fetch(memory, positions - lag_samples)))
     leaving = conjugate_product(round_samples(fetch(memory, positions - ng)),
-                                round_samples(fetch(memory, positions - ng - n)))
+                                round_samples(fetch(memory, positions - ng - lag_samples)))
 
     # Mask the leaving term until Ng products have entered
     if not restore:
@@ -109,5 +122,6 @@ def run(memory, base, size, ng, restart, ctx):
         "end": end,
         "n": n,
         "ng": ng,
+        "correction": lag_samples - n,
     }
     return True, err, peak_metric, new_ctx

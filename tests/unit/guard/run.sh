@@ -9,7 +9,10 @@ mkdir -p "$work"
 
 # Generate vectors from the model
 echo "guard: generating vectors"
-python3 "$here/vectors.py" --out "$work/vectors"
+python3 "$here/vectors.py" --out "$work/vectors" || {
+  echo "guard: FAIL (vectors)"
+  exit 1
+}
 
 # Build the testbench
 echo "guard: building the testbench"

@@ -4,7 +4,7 @@
 
 module tb_guard;
 
-  localparam int MEMORY_SAMPLES = 1 << 17;
+  localparam int MEMORY_SAMPLES = 1 << 19;
   localparam int MAX_SYMBOLS = 64;
 
   logic        clk = 1'b0;
@@ -17,6 +17,7 @@ module tb_guard;
   logic [22:0] sym_sample_base = '0;
   logic [2:0]  sym_size = '0;
   logic [13:0] sym_guard_len = '0;
+  logic [23:0] ld_delta = '0;
   logic        gs_start;
   logic [22:0] gs_addr0;
   logic [22:0] gs_addr1;
@@ -32,7 +33,7 @@ module tb_guard;
   logic [31:0] g_metric;
 
   logic [15:0]  samples [MEMORY_SAMPLES];
-  logic [127:0] symbols [MAX_SYMBOLS + 1];
+  logic [191:0] symbols [MAX_SYMBOLS + 1];
 
   logic [22:0] stream_addr [4];
   int          stream_left = 0;
@@ -56,6 +57,7 @@ module tb_guard;
     .sym_sample_base (sym_sample_base),
     .sym_size        (sym_size),
     .sym_guard_len   (sym_guard_len),
+    .ld_delta        (ld_delta),
     .gs_start        (gs_start),
     .gs_addr0        (gs_addr0),
     .gs_addr1        (gs_addr1),
@@ -121,7 +123,7 @@ module tb_guard;
     end
   end
 
-  task automatic run_symbol(input int number, input logic [127:0] record);
+  task automatic run_symbol(input int number, input logic [191:0] record);
     logic [2:0]  chan;
     logic [2:0]  size;
     logic [13:0] guard_len;
@@ -131,7 +133,8 @@ module tb_guard;
     logic [15:0] count;
     logic [11:0] err;
     logic [31:0] metric;
-    int          fft_len;
+    logic [23:0] delta;
+    logic [15:0] lag;
     int          cycles;
 
     chan = record[2:0];
@@ -143,7 +146,8 @@ module tb_guard;
     count = record[82:67];
     err = record[94:83];
     metric = record[126:95];
-    fft_len = 1024 << size;
+    delta = record[151:128];
+    lag = record[167:152];
 
     // Accept the descriptor, load the context, start the symbol
     @(negedge clk);
@@ -151,17 +155,20 @@ module tb_guard;
     sym_guard_len = guard_len;
     sym_restart = restart;
     sym_sample_base = 23'h7FFFFF;
+    ld_delta = ~delta;
     @(negedge clk);
     ctx_load = 1'b1;
     ctx_chan = chan;
     @(negedge clk);
     ctx_load = 1'b0;
     ctx_chan = 3'(~chan);
+    ld_delta = delta;
     @(negedge clk);
     sym_start = 1'b1;
     sym_sample_base = base;
     @(negedge clk);
     sym_start = 1'b0;
+    ld_delta = ~delta;
     if (g_done) begin
       $display("tb_guard: ERROR g_done still high after sym_start");
       errors++;
@@ -172,12 +179,12 @@ module tb_guard;
       @(negedge clk);
     end
     if (gs_addr0 !== first
-        || gs_addr1 !== first - 23'(fft_len)
+        || gs_addr1 !== first - 23'(lag)
         || gs_addr2 !== first - 23'(guard_len)
-        || gs_addr3 !== first - 23'(fft_len) - 23'(guard_len)
+        || gs_addr3 !== first - 23'(lag) - 23'(guard_len)
         || gs_count !== count) begin
-      $display("tb_guard: ERROR symbol %0d streams %h %h %h %h count %0d, expected first %h count %0d",
-               number, gs_addr0, gs_addr1, gs_addr2, gs_addr3, gs_count, first, count);
+      $display("tb_guard: ERROR symbol %0d streams %h %h %h %h count %0d, expected first %h lag %0d count %0d",
+               number, gs_addr0, gs_addr1, gs_addr2, gs_addr3, gs_count, first, lag, count);
       errors++;
     end
 
@@ -196,8 +203,8 @@ module tb_guard;
                number, g_done, g_valid, $signed(g_err), g_metric, $signed(err), metric);
       errors++;
     end else begin
-      $display("tb_guard: symbol %0d chan %0d restore %0d count %0d err %0d metric %0d ok",
-               number, chan, record[127], count, $signed(g_err), g_metric);
+      $display("tb_guard: symbol %0d chan %0d lag %0d restore %0d count %0d err %0d metric %0d ok",
+               number, chan, lag, record[127], count, $signed(g_err), g_metric);
     end
 
     // Save the context a few cycles later
@@ -215,7 +222,7 @@ module tb_guard;
 
   always @(posedge clk) begin
     watchdog <= watchdog + 1;
-    if (watchdog == 1_000_000) begin
+    if (watchdog == 4_000_000) begin
       $display("tb_guard: FAIL, timeout");
       $finish;
     end

@@ -9,9 +9,15 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
-from zurna import guard  # noqa: E402
+import gen_cases  # noqa: E402
+from zurna import guard, top  # noqa: E402
 
-MEMORY_SAMPLES = 1 << 17
+MEMORY_SAMPLES = 1 << 19
+SNR_DB = 40.0
+INTERPOLATION_TAPS = 32
+
+# Largest |err| that correctly placed symbols may give, with or without a sampling offset
+TERR_BOUND = 16
 
 
 def ofdm_symbols(rng, n, ng, count, level):
@@ -27,6 +33,38 @@ def ofdm_symbols(rng, n, ng, count, level):
     stream = stream + rng.normal(0.0, level * 0.05, stream.shape) * (1 + 1j)
     raw = np.stack([np.rint(stream.real), np.rint(stream.imag)], axis=1)
     return np.clip(raw, -2048, 2047).astype(np.int64)
+
+
+def clock_offset_symbols(rng, size, code, ppm, count):
+    """Raw 12-bit samples of OFDM with boosted CPs, taken by a clock ppm fast.
+
+    Returns the samples and the sample positions of the symbols that follow
+    the first one, which only feeds the lagged streams.
+    """
+    n = 1024 << size
+    span = n + (top.GUARD_PER_1K[code] << size)
+    nominal = gen_cases.ofdm_stream(rng, size, code, count + 1)
+    rate = 1.0 + ppm * 1e-6
+    length = int(np.ceil((count + 1) * span * rate)) + 2 * guard.GUARD_TAIL
+
+    # Interpolate with a windowed sinc
+    time = np.arange(length) / rate
+    whole = np.floor(time).astype(np.int64)
+    fraction = time - whole
+    window = np.blackman(2 * INTERPOLATION_TAPS + 2)[1:-1]
+    signal = np.zeros(length, dtype=np.complex128)
+    for tap in range(-INTERPOLATION_TAPS + 1, INTERPOLATION_TAPS + 1):
+        index = whole + tap
+        inside = (index >= 0) & (index < nominal.size)
+        weight = np.sinc(fraction - tap) * np.interp(fraction - tap, np.arange(-INTERPOLATION_TAPS, INTERPOLATION_TAPS),
+                                                      window)
+        signal[inside] += weight[inside] * nominal[index[inside]]
+
+    # Add noise at the SNR, the stream having unit power
+    noise_rms = 10.0 ** (-SNR_DB / 20.0) / np.sqrt(2.0)
+    signal += (rng.normal(0.0, noise_rms, length) + 1j * rng.normal(0.0, noise_rms, length))
+    starts = [int(round((index + 1) * span * rate)) for index in range(count)]
+    return gen_cases.quantize(signal), starts
 
 
 def main():
@@ -52,35 +90,64 @@ def main():
     # Hold one region constant, so that every position of the search ties
     memory[0x10000:0x11000] = [700, -300]
 
+    # Lay out the clock offset regions: (name, channel, size, guard code, ppm, deltas)
+    offset_regions = [
+        ("4K 1/32, 0 ppm", 4, 2, 1, 0.0, [0] * 6),
+        ("4K 1/32, +250 ppm", 5, 2, 1, 250.0, [4194] * 8),
+        ("4K 1/32, -250 ppm", 6, 2, 1, -250.0, [-4194] * 6),
+        ("4K 1/32, +122 ppm", 7, 2, 1, 122.0, [2048, 2048, 2047, 2048, 2047, 2047]),
+        ("32K 1/128, 0 ppm", 4, 5, 0, 0.0, [0] * 3),
+        ("32K 1/128, +30 ppm", 5, 5, 0, 30.0, [503] * 4),
+    ]
+    offset_symbols = []
+    start = 0x11000
+    for name, chan, size, code, ppm, deltas in offset_regions:
+        raw, starts = clock_offset_symbols(rng, size, code, ppm, len(deltas))
+        assert start + len(raw) <= MEMORY_SAMPLES
+        memory[start:start + len(raw)] = raw
+        ng = top.GUARD_PER_1K[code] << size
+        for index, (position, delta) in enumerate(zip(starts, deltas)):
+            offset_symbols.append((f"{name}, {index}", chan, start + position, size, ng, delta, name))
+        start += len(raw)
+
     def true_start(region, index):
         start, size, ng, _ = regions[region]
         return start + index * (ng + (1024 << size))
 
-    # Symbols: (case name, channel, region, symbol index, start offset, size, Ng, restart)
+    # Symbols: (case name, channel, region, symbol index, start offset, size, Ng, restart, delta)
     plan = [
-        ("late start, first symbol", 0, "1K", 0, 5, 0, 256, 1),
-        ("restored continuation", 0, "1K", 1, 5, 0, 256, 0),
-        ("early start, other channel", 1, "2K", 0, -7, 1, 64, 0),
-        ("restored, early", 0, "1K", 2, -3, 0, 256, 0),
-        ("restart flag", 1, "2K", 1, -7, 1, 64, 1),
-        ("end before base", 0, "1K", 3, 127, 0, 256, 0),
-        ("restored after a jump", 0, "1K", 4, -10, 0, 256, 0),
-        ("guard length changed", 0, "1K", 5, 2, 0, 128, 0),
-        ("4K, late", 2, "4K", 0, 9, 2, 512, 0),
-        ("4K, restored", 2, "4K", 1, 9, 2, 512, 0),
-        ("size changed", 2, "4K", 2, 0, 1, 512, 0),
-        ("end beyond E - 128", 0, "1K", 5, -120, 0, 128, 0),
-        ("restored at the limit", 1, "2K", 2, "limit", 1, 64, 0),
-        ("one past the limit", 1, "2K", 2, "past", 1, 64, 0),
-        ("ties, first maximum wins", 3, None, 0, "flat", 0, 32, 1),
+        ("late start, first symbol", 0, "1K", 0, 5, 0, 256, 1, 0),
+        ("restored continuation", 0, "1K", 1, 5, 0, 256, 0, 0),
+        ("early start, other channel", 1, "2K", 0, -7, 1, 64, 0, 0),
+        ("restored, early", 0, "1K", 2, -3, 0, 256, 0, 0),
+        ("restart flag", 1, "2K", 1, -7, 1, 64, 1, 0),
+        ("end before base", 0, "1K", 3, 127, 0, 256, 0, 0),
+        ("restored after a jump", 0, "1K", 4, -10, 0, 256, 0, 0),
+        ("guard length changed", 0, "1K", 5, 2, 0, 128, 0, 0),
+        ("4K, late", 2, "4K", 0, 9, 2, 512, 0, 0),
+        ("4K, restored", 2, "4K", 1, 9, 2, 512, 0, 0),
+        ("size changed", 2, "4K", 2, 0, 1, 512, 0, 0),
+        ("end beyond E - 128", 0, "1K", 5, -120, 0, 128, 0, 0),
+        ("restored at the limit", 1, "2K", 2, "limit", 1, 64, 0, 0),
+        ("one past the limit", 1, "2K", 2, "past", 1, 64, 0, 0),
+        ("ties, first maximum wins", 3, None, 0, "flat", 0, 32, 1, 0),
+        ("largest delta", 3, "1K", 6, 2, 0, 256, 0, 0x7FFFFF),
+        ("smallest delta", 3, "2K", 2, 4, 1, 64, 0, -0x800000),
+        ("negative half rounds up", 3, "1K", 7, 0, 0, 256, 0, -8192),
     ]
+    plan += [(name, chan, None, 0, position, size, ng, 0, delta) for name, chan, position, size, ng, delta, _
+             in offset_symbols]
 
     contexts = {chan: guard.empty_context() for chan in range(8)}
     lines = []
-    for name, chan, region, index, offset, size, ng, restart in plan:
+    errors = {}
+    for name, chan, region, index, offset, size, ng, restart, delta in plan:
         ctx = contexts[chan]
         span = ng + (1024 << size)
-        if offset == "limit":
+        lag = guard.lag(size, delta)
+        if isinstance(offset, int) and region is None:
+            base = offset
+        elif offset == "limit":
             base = ctx["end"] - span + guard.GUARD_TAIL + 1
         elif offset == "past":
             base = ctx["end"] - span + guard.GUARD_TAIL
@@ -88,23 +155,36 @@ def main():
             base = 0x10000 + 1500
         else:
             base = true_start(region, index) + offset
-        first, count, restore = guard.plan(base, size, ng, restart, ctx)
-        valid, err, metric, contexts[chan] = guard.run(memory, base, size, ng, restart, ctx)
-        assert base - span >= 0 and first + count <= MEMORY_SAMPLES
-        print(f"vectors: {name:28s} chan {chan} base {base:6d} restore {int(restore)} "
+        first, count, restore = guard.plan(base, size, ng, delta, restart, ctx)
+        valid, err, metric, contexts[chan] = guard.run(memory, base, size, ng, restart, ctx, delta)
+        assert base - ng - lag >= 0 and first + count <= MEMORY_SAMPLES
+        print(f"vectors: {name:28s} chan {chan} base {base:6d} lag {lag:5d} restore {int(restore)} "
               f"count {count:5d} err {err:4d} metric {metric}")
         word = (chan | size << 3 | ng << 6 | restart << 20 | base << 21 | first << 44
-                | count << 67 | (err & 0xFFF) << 83 | metric << 95 | int(restore) << 127)
-        lines.append(f"{word:032x}")
+                | count << 67 | (err & 0xFFF) << 83 | metric << 95 | int(restore) << 127
+                | (delta & 0xFFFFFF) << 128 | lag << 152)
+        lines.append(f"{word:048x}")
+        errors.setdefault(name.rsplit(",", 1)[0], []).append(err)
+
+    # Check that the offset regions find their symbols as well as the 0 ppm ones
+    failed = False
+    for name, *_ in offset_regions:
+        worst = max(abs(err) for err in errors[name])
+        verdict = "ok" if worst <= TERR_BOUND else "FAIL"
+        failed |= worst > TERR_BOUND
+        print(f"vectors: {name:20s} err {errors[name]} largest {worst} (bound {TERR_BOUND}) {verdict}")
 
     rounded = guard.round_samples(memory)
     with open(os.path.join(args.out, "samples.hex"), "w") as f:
         for i, q in rounded:
             f.write(f"{(q & 0xFF) << 8 | (i & 0xFF):04x}\n")
     with open(os.path.join(args.out, "symbols.hex"), "w") as f:
-        f.write(f"{len(lines):032x}\n")
+        f.write(f"{len(lines):048x}\n")
         f.write("\n".join(lines) + "\n")
     print(f"vectors: {len(lines)} symbols written to {args.out}")
+    if failed:
+        print("vectors: FAIL, err beyond the bound under a sampling clock offset")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
