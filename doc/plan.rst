@@ -28,7 +28,7 @@ module             function                                               plan c
 ``zo_derot``       NCO and complex multiplier                             3,500         6,051
 ``zo_resamp``      cubic Farrow interpolator, timing accumulator          6,000         14,076
 ``zo_p1``          frequency shift, two correlators, alignment, peak      6,500         29,065
-``zo_guard``       guard correlation at one FFT length, start search      3,000         7,334
+``zo_guard``       guard correlation at the FFT length, start search      3,000         7,334
 ``zo_fft``         two-pass FFT, butterfly, twiddles, tile interface      18,000        33,154
 ``zo_pilot``       CP positions, comparison with the previous symbol      4,500         9,316
 ``zo_loops``       loop filters, CORDIC, per-channel context banks        4,000         6,682
@@ -61,7 +61,8 @@ A symbol passes these phases, which :doc:`units` gives cycle by cycle.
    output per cycle, ``Ng + N`` outputs in all. The first ``Ng`` are dropped
    and the next ``N`` enter the FFT.
 #. At the same time the guard correlator reads four raw streams (at ``n``,
-   ``n - N``, ``n - Ng`` and ``n - Ng - N``, rounded to 8 bits) and searches
+   ``n - L``, ``n - Ng`` and ``n - Ng - L``, rounded to 8 bits, where ``L`` is
+   ``N`` plus the resampler's step deviation over ``N`` samples) and searches
    the correlation peak from 128 samples before to 128 after its expected
    place. On acquisition symbols the P1 detector correlates the resampled
    stream.

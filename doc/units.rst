@@ -248,6 +248,7 @@ port, without changing this page.
      input  logic [22:0] sym_sample_base,
      input  logic [2:0]  sym_size,
      input  logic [13:0] sym_guard_len,
+     input  logic [23:0] ld_delta,         // step deviation, from zo_loops
      output logic        gs_start,
      output logic [22:0] gs_addr0, gs_addr1, gs_addr2, gs_addr3,
      output logic [15:0] gs_count,
