@@ -8,9 +8,18 @@ work=${UNIT_BUILD:-$root/build/unit}/p1
 mkdir -p "$work"
 cd "$root"
 
-# Make the vectors from the model
+# Make the vectors from the model, and go on to the RTL when only the
+# model's reports differ from the expected ones (exit code 2)
 echo "p1: vectors"
-python3 "$here/vectors.py" --out "$work/vectors" || { echo "p1: FAIL (vectors)"; exit 1; }
+status=0
+python3 "$here/vectors.py" --out "$work/vectors"
+rc=$?
+if [ $rc -eq 2 ]; then
+  status=1
+elif [ $rc -ne 0 ]; then
+  echo "p1: FAIL (vectors)"
+  exit 1
+fi
 
 # Build the testbench
 echo "p1: build"
@@ -27,7 +36,6 @@ if ! verilator --binary --timing -j 4 -Wall -Wno-fatal -Wno-LATCH -Wno-UNUSEDSIG
 fi
 
 # Run with several gap rates on the sample stream
-status=0
 for gaps in 0 30 80; do
   echo "p1: run with ${gaps}% gaps"
   "$work/obj/Vtb_p1" +vectors="$work/vectors" +gaps="$gaps" | grep -v '^- ' | tee "$work/run_$gaps.log"

@@ -4,7 +4,7 @@ module tb_p1;
 
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_SAMPLES = 1 << 17;
-  localparam int FIELDS = 10;
+  localparam int FIELDS = 13;
 
   logic        clk;
   logic        rst_n = 1'b0;
@@ -29,7 +29,10 @@ module tb_p1;
   logic [31:0] symbols [0:FIELDS*MAX_SYMBOLS];
   logic [31:0] samples [0:MAX_SAMPLES-1];
 
+  localparam int LATE = 32;
+
   int errors = 0;
+  int group_reports = 0;
   int gap_percent = 30;
   string vectors;
 
@@ -89,6 +92,7 @@ module tb_p1;
     int          cycles;
     int          slot_03;
     int          slot_3;
+    logic [31:0] report;
     for (int k = 0; k < FIELDS; k++) begin
       field[k] = symbols[1 + FIELDS * number + k];
     end
@@ -169,6 +173,26 @@ module tb_p1;
       check("p1_pos", 32'(p1_pos), field[6]);
       check("p1_corr_i", 32'(p1_corr_i), 32'(field[7][15:0]));
       check("p1_corr_q", 32'(p1_corr_q), 32'(field[7][31:16]));
+    end
+
+    // Check the group's reports against its P1 peak, at the peak or at
+    // the first sample of a later window at most LATE after it
+    if (field[10][0]) begin
+      if (p1_found) begin
+        group_reports++;
+        report = field[2] + 32'(p1_pos);
+        if (!(report == field[11] || (p1_pos == 16'd0 && report > field[11] && report - field[11] <= LATE))) begin
+          $display("p1 tb:   MISMATCH report at %0d, the P1 peak is at %0d", report, field[11]);
+          errors++;
+        end
+      end
+      if (field[12][0]) begin
+        if (group_reports != 1) begin
+          $display("p1 tb:   MISMATCH the P1 at %0d is reported %0d times, expected once", field[11], group_reports);
+          errors++;
+        end
+        group_reports = 0;
+      end
     end
     $display("p1 tb: symbol %0d channel %0d acq %0d restart %0d base %0d n_in %0d: found %0d pos %0d corr (%0d, %0d), done after %0d cycles",
              number, field[0], field[1], field[9], field[2], field[3], p1_found, p1_pos,

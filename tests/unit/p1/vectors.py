@@ -13,13 +13,22 @@ from zurna import p1  # noqa: E402
 STREAM_LENGTH = 40000
 NOISE = 400
 THRESH = 1 << 20
-FIELDS = 10
+FIELDS = 13
+
+# Back-to-back 4K guard 1/32 acquisition windows of one channel
+WINDOW = 4224
+WINDOWS = 3
+BOUNDARY_CHANNEL = 1
+BOUNDARY_THRESH = 12000 << 8
+BOUNDARY_OFFSET = 0.30 / 1024
+BOUNDARY_BASE = 60000
+LATE = 32
 
 
-def air(seed, bursts):
-    """Noise with P1 bursts at (start, offset in cycles per sample, scale)."""
+def air(seed, bursts, length=STREAM_LENGTH):
+    """Noise with P1 bursts at (start, offset in cycles per sample, scale, shape)."""
     rng = np.random.default_rng(seed)
-    stream = rng.normal(0.0, NOISE, (STREAM_LENGTH, 2))
+    stream = rng.normal(0.0, NOISE, (length, 2))
     for start, offset, scale, shape in bursts:
         wave = p1.waveform(scale, shape)
         t = start + np.arange(2048)
@@ -35,8 +44,42 @@ def loud(seed, length):
     return np.clip(np.rint(rng.normal(0.0, 20000.0, (length, 2))), -32768, 32767).astype(np.int64)
 
 
+def boundary_group(name, seed, peak):
+    """Windows around a P1 whose correlation peak lies at index peak of the
+    windows taken as one stream. Returns the windows and the address of the
+    peak, the first largest metric of one run over the whole stream.
+    """
+    length = BOUNDARY_BASE + WINDOWS * WINDOW
+    base = BOUNDARY_BASE
+
+    # Place the P1 so that the whole-stream peak is exactly the target
+    for start in peak - 2047 + np.array([0, -1, 1, -2, 2, -3, 3]):
+        stream = air(seed, [(base + int(start), BOUNDARY_OFFSET, 8000, seed)], length)
+        found, pos, _, _ = p1.run(stream[base:], base, p1.empty_context(), BOUNDARY_THRESH,
+                                  BOUNDARY_CHANNEL, restart=True)
+        if pos == peak:
+            break
+    else:
+        raise RuntimeError(f"{name}: no placement puts the peak at {peak}")
+    if not found:
+        raise RuntimeError(f"{name}: peak at {peak} is below the threshold")
+
+    windows = [(f"{name}, window {k}", base + k * WINDOW, stream) for k in range(WINDOWS)]
+    return windows, base + peak
+
+
+def allowed(report, peak, base):
+    """A report lies at the peak, or at the first sample of a later window at most LATE after it."""
+    return report == peak or (report == base and 0 < report - peak <= LATE)
+
+
 def schedule():
-    """Symbols as (name, channel, acq, restart, base, n_in, samples)."""
+    """Symbols as (name, channel, acq, restart, base, n_in, samples, spec).
+
+    spec is None for symbols checked against the model only, else the peak
+    address of the window's group and whether the window ends the group.
+    Each group must report its P1 exactly once.
+    """
     streams = {
         2: air(11, [(3000, 0.31 / 1024, 8000, 1), (6700, -0.12 / 1024, 6000, 2),
                     (14000, 0.05 / 1024, 8000, 3)]),
@@ -46,9 +89,9 @@ def schedule():
     }
     symbols = []
 
-    def take(name, channel, acq, base, n_in, stream=None, restart=0):
+    def take(name, channel, acq, base, n_in, stream=None, restart=0, spec=None):
         data = streams[channel] if stream is None else stream
-        symbols.append((name, channel, acq, restart, base, n_in, data[base:base + n_in]))
+        symbols.append((name, channel, acq, restart, base, n_in, data[base:base + n_in], spec))
         return base + n_in
 
     end2 = take("first symbol", 2, 1, 1001, 4224)
@@ -67,6 +110,19 @@ def schedule():
     take("noise only, restored", 6, 1, 32560, 2560, np.concatenate(
         [np.zeros((32560, 2), dtype=np.int64), streams[5][32560:35120]]))
     take("short symbol, new stream", 2, 1, 17, 1032)
+
+    # Continued windows with a P1 near a window boundary
+    groups = [("peak 130 into the third window", 21, 2 * WINDOW + 130),
+              ("peak at the last sample", 22, 2 * WINDOW - 1),
+              ("peak one before the last sample", 23, 2 * WINDOW - 2),
+              ("peak two before the last sample", 24, 2 * WINDOW - 3),
+              ("peak at the first sample", 25, 2 * WINDOW),
+              ("peak one after the first sample", 26, 2 * WINDOW + 1)]
+    for name, seed, peak in groups:
+        windows, address = boundary_group(name, seed, peak)
+        for k, (window_name, base, stream) in enumerate(windows):
+            take(window_name, BOUNDARY_CHANNEL, 1, base, WINDOW, stream, restart=int(k == 0),
+                 spec=(address, k == len(windows) - 1))
     return symbols
 
 
@@ -79,17 +135,38 @@ def main():
     ctx = p1.empty_context()
     table = []
     words = []
-    for number, (name, channel, acq, restart, base, n_in, samples) in enumerate(schedule()):
+    misses = 0
+    reports = 0
+    for number, (name, channel, acq, restart, base, n_in, samples, spec) in enumerate(schedule()):
         offset = len(words)
         words.extend(((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in samples)
+        thresh = THRESH if spec is None else BOUNDARY_THRESH
         if acq:
-            found, pos, corr, ctx = p1.run(samples, base, ctx, THRESH, channel, restart=bool(restart))
+            found, pos, corr, ctx = p1.run(samples, base, ctx, thresh, channel, restart=bool(restart))
         else:
             found, pos, corr = False, 0, (0, 0)
         print(f"p1 vectors: symbol {number} ({name}): channel {channel}, restart {restart}, base {base}, "
               f"n_in {n_in}, found {int(found)}, pos {pos}, corr {corr}")
-        table += [channel, acq, base, n_in, THRESH, int(found), pos,
-                  ((corr[1] & 0xFFFF) << 16) | (corr[0] & 0xFFFF), offset, restart]
+
+        # Check the model's reports of the group against its peak
+        if spec is not None:
+            peak, last = spec
+            if found:
+                reports += 1
+                if not allowed(base + pos, peak, base):
+                    print(f"p1 vectors:   MISMATCH symbol {number}: model reports at {base + pos}, "
+                          f"the peak is at {peak}")
+                    misses += 1
+            if last:
+                if reports != 1:
+                    print(f"p1 vectors:   MISMATCH symbol {number}: model reports the P1 at {peak} "
+                          f"{reports} times, expected once")
+                    misses += 1
+                reports = 0
+
+        table += [channel, acq, base, n_in, thresh, int(found), pos,
+                  ((corr[1] & 0xFFFF) << 16) | (corr[0] & 0xFFFF), offset, restart,
+                  int(spec is not None), spec[0] if spec else 0, int(spec[1]) if spec else 0]
 
     with open(os.path.join(args.out, "symbols.hex"), "w", encoding="ascii") as out:
         out.write(f"{len(table) // FIELDS:08x}\n")
@@ -97,6 +174,9 @@ def main():
     with open(os.path.join(args.out, "samples.hex"), "w", encoding="ascii") as out:
         out.writelines(f"{value:08x}\n" for value in words)
     print(f"p1 vectors: {len(table) // FIELDS} symbols, {len(words)} samples")
+    if misses:
+        print(f"p1 vectors: {misses} reports of the model differ from the P1 peaks FAIL")
+        sys.exit(2)
 
 
 if __name__ == "__main__":
