@@ -27,6 +27,7 @@ module zo_p1 (
   localparam int POSTFIX_LAG = 482;
   localparam int ALIGN_DELAY = 964;
   localparam int FILL_LIMIT = 2 * PREFIX_LAG;
+  localparam int END_SHIFT = 4;
 
   // Symbol control on the free clock
   logic        running;
@@ -39,6 +40,9 @@ module zo_p1 (
   logic        owner_match;
   logic        continues;
   logic        restore;
+  logic        above;
+  logic        held;
+  logic [23:0] floor_metric;
 
   // Gated datapath
   logic datapath_clk;
@@ -122,6 +126,14 @@ module zo_p1 (
   logic [15:0]        index;
   logic [23:0]        peak_metric;
   logic               last_update;
+  logic [25:0]        near_metric;
+  logic [25:0]        near_part;
+  logic [25:0]        near_peak;
+  logic [25:0]        near_sum;
+  logic [25:0]        near_carry;
+  logic [25:0]        near_total;
+  logic               peak_near;
+  logic               peak_early;
 
   // Round half to even to 8 bits and saturate
   function automatic logic [15:0] round_to_8 (input logic [15:0] value_i, input logic [15:0] value_q);
@@ -201,7 +213,11 @@ module zo_p1 (
     end
   end
 
-  // Report
+  // Report a peak that has fallen by the end of the window and, in the
+  // first 482 samples, tops the previous window's peak. A peak that the
+  // metric still nears at the end is left to the next window.
+  assign above = peak_metric > cfg_p1_thresh[31:8];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finishing <= 1'b0;
@@ -214,8 +230,22 @@ module zo_p1 (
         p1_found <= 1'b0;
       end else if (finishing) begin
         p1_done <= 1'b1;
-        p1_found <= peak_metric > cfg_p1_thresh[31:8];
+        p1_found <= above && !peak_near && (held || !peak_early || peak_metric > floor_metric);
       end
+    end
+  end
+
+  // Carry the held peak and the peak metric on with the sums
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      floor_metric <= '0;
+    end else if (starting && !restore) begin
+      held <= 1'b0;
+      floor_metric <= '0;
+    end else if (finishing) begin
+      held <= above && peak_near;
+      floor_metric <= peak_metric;
     end
   end
 
@@ -575,7 +605,17 @@ module zo_p1 (
     corr_held_q <= corr_q;
   end
 
-  // Keep the first largest metric of the symbol
+  // Test metric + metric / 16 >= peak with one carry-save step
+  assign near_metric = 26'(metric_held);
+  assign near_part = 26'(metric_held[23:END_SHIFT]);
+  assign near_peak = ~26'(peak_metric);
+  assign near_sum = near_metric ^ near_part ^ near_peak;
+  assign near_carry = {(near_metric[24:0] & near_part[24:0]) | (near_metric[24:0] & near_peak[24:0])
+                       | (near_part[24:0] & near_peak[24:0]), 1'b1};
+  assign near_total = near_sum + near_carry;
+
+  // Keep the first largest metric of the symbol, and whether the latest
+  // sample comes within 1/16 of it
   always_ff @(posedge datapath_clk) begin
     if (!rst_n || starting) begin
       index <= '0;
@@ -584,15 +624,19 @@ module zo_p1 (
       p1_corr_i <= '0;
       p1_corr_q <= '0;
       last_update <= 1'b0;
+      peak_near <= 1'b0;
+      peak_early <= 1'b1;
     end else begin
       last_update <= valid[14] && index == n_in - 16'd1;
       if (valid[14]) begin
         index <= index + 16'd1;
+        peak_near <= !near_total[25];
         if (metric_held > peak_metric) begin
           peak_metric <= metric_held;
           p1_pos <= index;
           p1_corr_i <= corr_held_i;
           p1_corr_q <= corr_held_q;
+          peak_early <= index < 16'(POSTFIX_LAG);
         end
       end
     end

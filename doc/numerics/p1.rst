@@ -129,7 +129,8 @@ outputs are:
 output          value
 ==============  =========================================================
 ``p1_found``    ``metric x 2^8 > cfg_p1_thresh`` at the peak, which is
-                ``metric > cfg_p1_thresh[31:8]``
+                ``metric > cfg_p1_thresh[31:8]``, and this symbol reports
+                the peak (see Reports across windows)
 ``p1_pos``      index of the peak sample in this symbol, from 0
 ``p1_corr_i``   ``rhe(Re c, 8)`` at the peak, never saturates
 ``p1_corr_q``   ``rhe(Im c, 8)`` at the peak, never saturates
@@ -146,6 +147,49 @@ Without ``sym_acq``, ``p1_done`` rises one cycle after ``sym_start``,
 ``p1_found`` is 0, and ``p1_pos`` and ``p1_corr_*`` keep their last values.
 With ``sym_acq``, ``p1_done`` rises at the 16th clock edge after the edge
 that takes the last ``rs_fire``.
+
+Reports across windows
+----------------------
+
+When the owner's acquisition windows follow each other, the metric runs on
+across their boundaries. The rising side of a P1 in one window and its
+falling side in the next can each be the largest metric of their window, so
+a symbol reports its peak only when it lies inside the symbol. A symbol
+whose peak is above the threshold reports it when both of these hold:
+
+* The metric has fallen by the end of the symbol. The last sample's metric
+  plus that metric shifted right by 4 bits is below the peak. Otherwise the
+  symbol holds the peak for the next window.
+* The previous window held its peak, or the peak lies at index 482 or
+  later, or the peak is larger than the previous window's peak. The falling
+  side of a P1 ends 482 samples after its peak, so a smaller peak within the
+  first 482 samples is that side of a P1 that the previous window reported.
+
+The previous window is the one whose sums the symbol continues (see Context
+and restore). For a new stream it counts as a window with peak 0 that held
+nothing.
+
+The margin of 1/16 covers the steps and dips of the metric on its rising
+side, where the 12-bit outputs, the ``|Re| + |Im|`` measure and the noise
+can leave a sample below the one before. Away from a boundary the report is
+at the peak. A peak within the last samples of a window is held, and the
+next window reports the falling side at its first sample, a little after
+the peak.
+
+The margin was chosen on placements of a P1 peak from 481 samples before to
+541 samples after a boundary of 4K guard 1/32 windows, at a carrier offset
+of 0.30 spacings, with noise of 400, 1,200, 2,000 and 3,000 RMS on each of I
+and Q beside a P1 of about +-8,000, and a threshold of 12,000 x 256 (4,000 x
+256 at the highest noise). No P1 was reported twice. At the lowest noise
+(1,600 placements) 70% of the reports were at the peak and the others up to
+21 samples after it, and at the highest noise the reports came up to 44
+samples after it. A margin of 1/32 reported 6 of 800 P1 symbols twice at the
+highest noise, and one of 1/128 reported 10 of 800 twice at a noise of
+2,000.
+
+A held peak that no continued window follows is not reported. The loops
+add the P1 term to F only at a report, so no P1 term changes F between the
+windows whose samples one report correlates.
 
 Memory schedule
 ---------------
@@ -194,16 +238,18 @@ Context and restore
 The lag lines and the alignment delay hold the samples of one stream only, so
 the unit keeps one context, for the channel that last ran P1. At ``ctx_save``
 after an acquisition symbol it records that channel as the owner and the end
-address ``sym_sample_base + n_in`` (23 bits, wrapping). The sums and the fill
-count stay in their own registers between symbols, because nothing else
-changes them.
+address ``sym_sample_base + n_in`` (23 bits, wrapping). The sums, the fill
+count, the held flag and the previous peak (the 24-bit peak metric of the
+last window) stay in their own registers between symbols, because nothing
+else changes them.
 
 At ``ctx_load`` the unit compares ``ctx_chan`` with the owner. At
 ``sym_start`` with ``sym_acq`` it compares ``sym_sample_base`` with the saved
 end and samples ``sym_restart``. When the channel is the owner, the stream
 continues exactly where the lines end and ``sym_restart`` is 0, the sums, the
-fill count and the line contents carry on. Otherwise the sums and the fill
-count are cleared in the next cycle, before the first sample reaches them.
+fill count, the held flag, the previous peak and the line contents carry on.
+Otherwise they are cleared in the next cycle, before the first sample
+reaches them, and the line contents are masked by the fill count.
 The end address is formed at ``ctx_save`` from ``sym_sample_base`` and
 ``n_in``, which hold until the status word has gone.
 
@@ -253,7 +299,7 @@ stage  content
 12     half products of the combination (postfix split 6 + 6 bits)
 13     combined value
 14     metric and rounded ``c``
-15     peak
+15     peak, and the metric of the latest sample against the peak
 =====  ====================================================================
 
 Notes for integration
@@ -262,8 +308,9 @@ Notes for integration
 The model takes the channel and the restart flag as keyword arguments,
 ``run(rs16, base, ctx, thresh, channel, restart)``, and ``ctx`` is the single
 unit context from ``empty_context()``, not a per-channel one. It holds the
-owner, the end address, the fill count, both sums, the last 1,084 samples and
-the last 964 12-bit prefix outputs.
+owner, the end address, the fill count, the held flag (``held``), the previous
+peak (``floor``), both sums, the last 1,084 samples and the last 964 12-bit
+prefix outputs.
 
 ``waveform(scale, seed)`` returns a P1 symbol of 2,048 samples at about
 ``+-scale`` for tests. Its 384 active carriers are a seeded random choice,

@@ -20,6 +20,7 @@ SUM_SHIFT = 8
 SUM_LIMIT = 2047
 CORR_SHIFT = 8
 THRESH_SHIFT = 8
+END_SHIFT = 4
 
 # First octant of the shift phasor, round(64 cos) and round(64 sin) of 2 pi j / 1024
 OCTANT_COS = np.rint(64.0 * np.cos(2.0 * np.pi * np.arange(129) / 1024.0)).astype(np.int64)
@@ -46,6 +47,8 @@ def empty_context():
         "owner": -1,
         "end": 0,
         "fill": 0,
+        "held": False,
+        "floor": 0,
         "prefix_sum": (0, 0),
         "postfix_sum": (0, 0),
         "samples": np.zeros((FILL_LIMIT, 2), dtype=np.int64),
@@ -94,12 +97,16 @@ def run(rs16, base, ctx, thresh, channel=0, restart=False):
     # Decide restore
     restore = ctx["owner"] == channel and int(ctx["end"]) == (base & mask) and not restart
     if restore:
+        held = bool(ctx["held"])
+        floor = int(ctx["floor"])
         fill0 = int(ctx["fill"])
         prefix_sum = np.array(ctx["prefix_sum"], dtype=np.int64)
         postfix_sum = np.array(ctx["postfix_sum"], dtype=np.int64)
         history = np.asarray(ctx["samples"], dtype=np.int64)
         prefix_history = np.asarray(ctx["prefix"], dtype=np.int64)
     else:
+        held = False
+        floor = 0
         fill0 = 0
         prefix_sum = np.zeros(2, dtype=np.int64)
         postfix_sum = np.zeros(2, dtype=np.int64)
@@ -145,19 +152,26 @@ def run(rs16, base, ctx, thresh, channel=0, restart=False):
     c_im = delayed[:, 0] * postfix12[:, 1] + delayed[:, 1] * postfix12[:, 0]
     metric = np.abs(c_re) + np.abs(c_im)
     pos = int(np.argmax(metric))
-    found = bool(int(metric[pos]) > (int(thresh) >> THRESH_SHIFT))
     corr = round_half_even_shift(np.array([c_re[pos], c_im[pos]]), CORR_SHIFT)
+
+    # Report a peak that has fallen by the end of the window and, near its start, tops the previous window
+    peak = int(metric[pos])
+    above = peak > (int(thresh) >> THRESH_SHIFT)
+    at_end = int(metric[-1]) + (int(metric[-1]) >> END_SHIFT) >= peak
+    found = above and not at_end and (held or pos >= POSTFIX_LAG or peak > floor)
 
     new_ctx = {
         "owner": channel,
         "end": (base + n) & mask,
         "fill": int(min(fill0 + n, FILL_LIMIT)),
+        "held": above and at_end,
+        "floor": peak,
         "prefix_sum": tuple(int(v) for v in prefix_sums[-1]),
         "postfix_sum": tuple(int(v) for v in postfix_sums[-1]),
         "samples": xe[-FILL_LIMIT:].copy(),
         "prefix": prefix_extended[-ALIGN_DELAY:].copy(),
     }
-    return found, pos, (int(corr[0]), int(corr[1])), new_ctx
+    return bool(found), pos, (int(corr[0]), int(corr[1])), new_ctx
 
 
 def waveform(scale=8000, seed=1):
