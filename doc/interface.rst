@@ -164,9 +164,11 @@ With the acquisition bit set, the block also runs the P1 detector on the
 ``Ng + N`` resampled samples of the symbol. On such a symbol the guard error is
 reported but never moves the window, so if you issue a channel's acquisition
 descriptors back to back (sample address advanced by ``(Ng + N) / 8`` words,
-``adj`` at 0), the detector sees one continuous stream and finds a P1 that
-straddles two windows. A window whose largest P1 metric is its last sample
-reports nothing, because the peak lies beyond it.
+``adj`` at 0), the detector sees one continuous stream and reports each P1
+once, even one that straddles two windows. A window whose P1 metric has not
+fallen by its end leaves the report to the next window, which then gives a
+position up to a few tens of samples after the peak. A P1 held in this way is
+not reported if the channel's next descriptor does not continue the stream.
 
 When a P1 is found, the status word's p1 bit is 1 and P1_POSITION holds the
 coarse timing estimate, with the channel and tag of that symbol. The metric
