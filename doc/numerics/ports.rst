@@ -148,9 +148,16 @@ AHB slave
 
 The response state is held in the ``ahb_hreadyout`` and ``ahb_hresp`` flops,
 which the address phase loads directly. The read data of ID and HSTATUS is
-also loaded from the address phase, so both answer with zero wait states. A
-core access raises ``h_req`` in its first data-phase cycle, while the write
-data is on the bus, and the crossing captures ``ahb_hwdata`` when it starts.
+also loaded from the address phase, so both answer with zero wait states.
+
+An address phase is accepted at an ``hclk`` edge where ``ahb_hsel``,
+``ahb_htrans[1]``, ``ahb_hready`` and ``hresetn`` are all high, and only an
+accepted address phase loads ``h_addr`` and ``h_write``. At the first edge of
+a core access's data phase the slave registers ``ahb_hwdata`` in ``h_wdata``
+and raises ``h_req``, which the crossing then loads from. If ``hresetn`` is
+already low at that edge, the master is in reset and its data is not valid.
+The access is then dropped. ``h_req`` stays low and ``ahb_hreadyout`` stays
+low until the slave's own reset arrives, so the core never sees the access.
 
 ==============================================  =========================================
 access                                          response
@@ -168,7 +175,7 @@ core reset seen before the acknowledge          ERROR, two cycles
 ==============================================  =========================================
 
 Writes to ID and HSTATUS are ignored. Addresses in 0x0100 to 0x01FF that hold
-no register are sent to the core, which answers ERROR. While the fabric reset
+no register are sent to the core, which answers ERROR. While ``port_rst_n``
 is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
 Clock crossing
@@ -231,11 +238,13 @@ answered ERROR without a memory access.
 Unit tests
 ----------
 
-``tests/unit/ports/run.sh`` builds the three testbenches with Verilator and
+``tests/unit/ports/run.sh`` builds the four testbenches with Verilator and
 runs each with three seeds (``SEEDS`` sets them). The read port test uses a
 memory model with random latency up to 64 cycles and random request stalls.
-The register test runs ``hclk`` at 400 MHz and ``clk`` at 1.125 GHz with a
-pipelined AHB-Lite master.
+The register test and the fabric reset test run ``hclk`` at 400 MHz and
+``clk`` at 1.125 GHz with a pipelined AHB-Lite master. Both drive ``hresetn``
+through ``zo_reset_sync``. In the fabric reset test the master is reset with
+the fabric and drives IDLE from the moment ``hresetn`` falls.
 
 ===================================================  =================================
 check                                                result
@@ -258,6 +267,16 @@ write port, stalls up to 80% on both sides           every word in order
 AHB errors, CP window while enabled or busy          ERROR, no CP access
 fabric reset at every point of a CP write            applied once or not at all, next
                                                      access OKAY
+GAINS written 0x0F0F, then 0x0305 and 0x0A0C back    GAINS reads 0x0305 or 0x0A0C
+to back, ``hresetn`` falling 0 to 10 edges after
+the edge that takes the 0x0A0C address phase,
+HWDATA 0 in reset
+GAINS written 0x0F0F, then reads of P1_THRESH and    GAINS reads 0x0F0F when the reset
+SYMBOL_COUNT and a write of 0x0305 back to back,     falls right after the read's
+``hresetn`` falling 0 to 10 edges after the edge     address phase, else 0x0F0F or
+that takes the SYMBOL_COUNT address phase, HREADY    0x0305
+high in reset with the GAINS phase and HWDATA
+0x0A0C left on the bus
 core reset at every point of a CP read               ERROR, or OKAY with the right data
                                                      when the read ended first, and
                                                      registers at 0 afterwards

@@ -24,11 +24,13 @@ build() {
 
 build tb_mem_rd "$root/rtl/zo_mem_rd_fifo.sv" "$root/rtl/zo_mem_rd_stream.sv" "$root/rtl/zo_mem_rd.sv"
 build tb_mem_wr "$root/rtl/zo_mem_wr.sv"
-build tb_regs "$root/rtl/zo_sync.sv" "$root/rtl/zo_ahb_regs.sv" "$root/rtl/zo_cdc.sv" \
-  "$root/rtl/zo_core_regs.sv"
+build tb_regs "$root/rtl/zo_reset_sync.sv" "$root/rtl/zo_sync.sv" "$root/rtl/zo_ahb_regs.sv" \
+  "$root/rtl/zo_cdc.sv" "$root/rtl/zo_core_regs.sv"
+build tb_fabric_reset "$root/rtl/zo_reset_sync.sv" "$root/rtl/zo_sync.sv" "$root/rtl/zo_ahb_regs.sv" \
+  "$root/rtl/zo_cdc.sv" "$root/rtl/zo_core_regs.sv"
 
 # Run each testbench with every seed
-for top in tb_mem_rd tb_mem_wr tb_regs; do
+for top in tb_mem_rd tb_mem_wr tb_regs tb_fabric_reset; do
   for seed in $seeds; do
     echo "ports: running $top, seed $seed"
     log=$work/$top.$seed.log

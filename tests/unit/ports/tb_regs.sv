@@ -23,8 +23,9 @@ module tb_regs;
 
   logic        hclk = 1'b0;
   logic        clk = 1'b0;
-  logic        hrst_n = 1'b0;
-  logic        hport_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hrst_n;
+  logic        hport_rst_n;
   logic        rst_n = 1'b0;
 
   logic        ahb_hsel = 1'b0;
@@ -99,10 +100,19 @@ module tb_regs;
     forever #0.4445 clk = ~clk;
   end
 
+  zo_reset_sync u_fabric_reset (
+    .clk        (hclk),
+    .rst_in_n   (hresetn),
+    .scan_mode  (1'b0),
+    .port_rst_n (hport_rst_n),
+    .core_rst_n (hrst_n)
+  );
+
   zo_ahb_regs u_ahb (
     .hclk            (hclk),
     .hrst_n          (hrst_n),
     .port_rst_n      (hport_rst_n),
+    .hresetn         (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -327,20 +337,20 @@ module tb_regs;
     check_result($sformatf("read %h", addr), resp, 1'b1, data);
   endtask
 
+  // Drop hresetn until the port flops have been in reset for a number of cycles
   task automatic fabric_reset(input int cycles);
     @(posedge hclk);
-    hport_rst_n <= 1'b0;
-    @(posedge hclk);
-    hrst_n <= 1'b0;
+    hresetn <= 1'b0;
+    repeat (3) @(posedge hclk);
     todo.delete();
-    repeat (cycles - 1) @(posedge hclk);
+    repeat (cycles - 3) @(posedge hclk);
     done.delete();
-    hport_rst_n <= 1'b1;
+    hresetn <= 1'b1;
   endtask
 
+  // Wait until the slave has left reset
   task automatic fabric_release();
-    @(posedge hclk);
-    hrst_n <= 1'b1;
+    while (hrst_n !== 1'b1) @(posedge hclk);
   endtask
 
   task automatic core_reset(input int cycles);
@@ -388,9 +398,8 @@ module tb_regs;
     // Both resets
     $display("tb_regs: reset");
     repeat (3) @(posedge hclk);
-    hport_rst_n <= 1'b1;
-    @(posedge hclk);
-    hrst_n <= 1'b1;
+    hresetn <= 1'b1;
+    fabric_release();
     @(posedge clk);
     rst_n <= 1'b1;
     while (h_core_in_reset !== 1'b0) @(posedge hclk);
