@@ -244,17 +244,18 @@ within 4 ``clk`` and 3 ``hclk`` cycles.
 Fabric reset alone (``hresetn``). The core keeps running with its registers.
 The AHB master must not start a transfer before the slave has left reset,
 three ``hclk`` edges after ``hresetn`` rises. The slave's own reset arrives
-three ``hclk`` edges after ``hresetn`` falls, but it accepts no address phase
-at an edge where ``hresetn`` is low. It takes the write data of a core access
-at the first edge of the data phase. If ``hresetn`` is low at that edge, the
-access is dropped and never reaches the core. A core access that the crossing
-had already delivered is completed whole in the core, and its answer is
-dropped. The crossing's data registers have no reset and load only while the
-handshake is idle, so a reset never delivers reset data. ``ahb_hreadyout`` is
-high and ``ahb_hresp`` low once the slave's reset has arrived. The first
-access after the slave leaves reset is served normally, with wait states until
-any answer from before the reset has been dropped. A write to a read-only
-register is ignored and answered OKAY.
+three ``hclk`` edges after ``hresetn`` falls, and the slave reads ``hresetn``
+only through its reset synchronizer. It takes the write data of a core write
+at the first edge of the data phase. If ``hresetn`` is already low at that
+edge, the write is dropped and never reaches the core. A core read, and a
+core write whose data was taken while ``hresetn`` was high, are either
+completed whole in the core or not started, and the answer is dropped. The
+crossing's data registers have no reset and load only while the handshake is
+idle, so a reset never delivers reset data. ``ahb_hreadyout`` is high and
+``ahb_hresp`` low once the slave's reset has arrived. The first access after
+the slave leaves reset is served normally, with wait states until any answer
+from before the reset has been dropped. A write to a read-only register is
+ignored and answered OKAY.
 
 Throughput
 ----------

@@ -360,7 +360,6 @@ port, without changing this page.
 
    module zo_ahb_regs (
      input  logic        hclk, hrst_n, port_rst_n,
-     input  logic        hresetn,           // raw fabric reset
      input  logic        ahb_hsel,
      input  logic [15:0] ahb_haddr,
      input  logic [1:0]  ahb_htrans,

@@ -4,7 +4,6 @@ module zo_ahb_regs (
   input  logic        hclk,
   input  logic        hrst_n,
   input  logic        port_rst_n,
-  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -33,16 +32,15 @@ module zo_ahb_regs (
   logic core_register;
   logic fault;
   logic waiting;
-  logic data_first;
-  logic data_taken;
-  logic request_live;
-  logic live;
+  logic accept;
+  logic [2:0] data_phase;
+  logic request_allowed;
 
   // Decode the address phase. This logic alone may load the response flops
   // and the read data of the two hclk registers, because AHB-Lite needs them
-  // in the first data-phase cycle. hresetn is read raw because the slave's
-  // own reset arrives three edges after it, while the bus is already in reset.
-  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1] & hresetn;
+  // in the first data-phase cycle.
+  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign accept = ahb_hreadyout & transfer;
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
   assign local_register = (ahb_haddr[15:3] == '0);
   assign core_register = (ahb_haddr[15:8] == 8'h01) | (ahb_haddr[15:12] == 4'h1);
@@ -70,52 +68,42 @@ module zo_ahb_regs (
     end
   end
 
-  // Keep the address phase of accepted transfers
+  // Keep the address phase of the access being served
   always_ff @(posedge hclk) begin
-    if (transfer) begin
+    if (accept) begin
       h_addr <= ahb_haddr;
       h_write <= ahb_hwrite;
     end
   end
 
-  // Mark the first data-phase cycle of a core access
+  // Track the first three data-phase edges of a core access
   always_ff @(posedge hclk) begin
     if (!port_rst_n) begin
-      data_first <= 1'b0;
+      data_phase <= '0;
     end else begin
-      data_first <= ahb_hreadyout & transfer & core_register & ~fault;
+      data_phase <= {data_phase[1:0], accept & core_register & ~fault};
     end
   end
 
-  // Take the write data at the first data-phase edge. A data phase that
-  // begins with hresetn low belongs to a master already in reset, so it is
-  // never sent to the core and waits for the slave's reset.
-  assign data_taken = data_first & hresetn;
-
+  // Take the write data at the first data-phase edge
   always_ff @(posedge hclk) begin
-    if (data_taken) begin
+    if (data_phase[0]) begin
       h_wdata <= ahb_hwdata;
     end
   end
 
-  // Keep whether the access may reach the core
-  always_ff @(posedge hclk) begin
-    if (!port_rst_n) begin
-      live <= 1'b0;
-    end else if (data_first) begin
-      live <= hresetn;
-    end
-  end
+  // Let a write raise h_req no earlier than the third data-phase edge. That
+  // is where port_rst_n acts on hresetn as it was at the first, so a write
+  // whose data came from a master already in reset finds h_req held clear.
+  assign request_allowed = ~h_write | data_phase[2] | h_req;
 
-  assign request_live = data_first ? hresetn : live;
-
-  // Raise the crossing request from the first data-phase cycle of a live
-  // access; it falls with the acknowledge or the core reset.
+  // Raise the crossing request. It falls with the acknowledge or the core
+  // reset, and stays clear until the crossing has left reset too.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!port_rst_n || !hrst_n) begin
       h_req <= 1'b0;
     end else begin
-      h_req <= waiting & request_live & ~h_ack & ~h_core_in_reset;
+      h_req <= waiting & request_allowed & ~h_ack & ~h_core_in_reset;
     end
   end
 

@@ -217,7 +217,6 @@ module zurna_ofe #(
     .hclk            (hclk),
     .hrst_n          (fabric_rst_n),
     .port_rst_n      (fabric_port_rst_n),
-    .hresetn         (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

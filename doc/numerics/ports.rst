@@ -150,14 +150,21 @@ The response state is held in the ``ahb_hreadyout`` and ``ahb_hresp`` flops,
 which the address phase loads directly. The read data of ID and HSTATUS is
 also loaded from the address phase, so both answer with zero wait states.
 
-An address phase is accepted at an ``hclk`` edge where ``ahb_hsel``,
-``ahb_htrans[1]``, ``ahb_hready`` and ``hresetn`` are all high, and only an
-accepted address phase loads ``h_addr`` and ``h_write``. At the first edge of
-a core access's data phase the slave registers ``ahb_hwdata`` in ``h_wdata``
-and raises ``h_req``, which the crossing then loads from. If ``hresetn`` is
-already low at that edge, the master is in reset and its data is not valid.
-The access is then dropped. ``h_req`` stays low and ``ahb_hreadyout`` stays
-low until the slave's own reset arrives, so the core never sees the access.
+An address phase is accepted at an ``hclk`` edge where ``ahb_hreadyout``,
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are all high. Only an
+accepted address phase loads ``h_addr`` and ``h_write``, so both hold while
+the access waits. At the first edge of a core access's data phase the slave
+registers ``ahb_hwdata`` in ``h_wdata``, which the crossing loads from. A read
+takes nothing from the data phase and raises ``h_req`` at that edge. A write
+raises ``h_req`` no earlier than the third edge, because ``port_rst_n`` acts
+there on ``hresetn`` as it was at the first. If ``hresetn`` was low when the
+write data was taken, ``h_req`` is held low at that edge and the write never
+reaches the core. The slave's reset then ends the access. ``h_req`` is reset
+by ``port_rst_n`` as well as ``hrst_n``, and the slave sees ``hresetn`` only
+through ``zo_reset_sync``.
+
+With ``hclk`` at 400 MHz and ``clk`` at 1.125 GHz, a core read takes 7 wait
+states and a core write 9, alone or back to back.
 
 ==============================================  =========================================
 access                                          response

@@ -111,7 +111,6 @@ module tb_fabric_reset;
     .hclk            (hclk),
     .hrst_n          (hrst_n),
     .port_rst_n      (hport_rst_n),
-    .hresetn         (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
