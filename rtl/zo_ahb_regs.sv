@@ -32,11 +32,15 @@ module zo_ahb_regs (
   logic core_register;
   logic fault;
   logic waiting;
+  logic accept;
+  logic [2:0] data_phase;
+  logic request_allowed;
 
   // Decode the address phase. This logic alone may load the response flops
   // and the read data of the two hclk registers, because AHB-Lite needs them
   // in the first data-phase cycle.
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign accept = ahb_hreadyout & transfer;
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
   assign local_register = (ahb_haddr[15:3] == '0);
   assign core_register = (ahb_haddr[15:8] == 8'h01) | (ahb_haddr[15:12] == 4'h1);
@@ -64,26 +68,44 @@ module zo_ahb_regs (
     end
   end
 
-  // Keep the address phase of core accesses
+  // Keep the address phase of the access being served
   always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
+    if (accept) begin
       h_addr <= ahb_haddr;
       h_write <= ahb_hwrite;
     end
   end
 
-  // Raise the crossing request from the first data-phase cycle, while the
-  // write data is on the bus; it falls with the acknowledge or the core reset.
+  // Track the first three data-phase edges of a core access
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      h_req <= 1'b0;
+    if (!port_rst_n) begin
+      data_phase <= '0;
     end else begin
-      h_req <= waiting & ~h_ack & ~h_core_in_reset;
+      data_phase <= {data_phase[1:0], accept & core_register & ~fault};
     end
   end
 
-  // The crossing captures the write data when it starts
-  assign h_wdata = ahb_hwdata;
+  // Take the write data at the first data-phase edge
+  always_ff @(posedge hclk) begin
+    if (data_phase[0]) begin
+      h_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Let a write raise h_req no earlier than the third data-phase edge. That
+  // is where port_rst_n acts on hresetn as it was at the first, so a write
+  // whose data came from a master already in reset finds h_req held clear.
+  assign request_allowed = ~h_write | data_phase[2] | h_req;
+
+  // Raise the crossing request. It falls with the acknowledge or the core
+  // reset, and stays clear until the crossing has left reset too.
+  always_ff @(posedge hclk) begin
+    if (!port_rst_n || !hrst_n) begin
+      h_req <= 1'b0;
+    end else begin
+      h_req <= waiting & request_allowed & ~h_ack & ~h_core_in_reset;
+    end
+  end
 
   // Load the read data
   always_ff @(posedge hclk) begin
