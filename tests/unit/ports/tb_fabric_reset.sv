@@ -167,6 +167,7 @@ module tb_fabric_reset;
     .rd_draining    (1'b0),
     .drop_count     (16'h0),
     .symbol_count   (32'h0000_0042),
+    .p1_position    (32'h0),
     .cp_req         (cp_req),
     .cp_write       (cp_write),
     .cp_addr        (cp_addr),

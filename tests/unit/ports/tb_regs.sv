@@ -168,6 +168,7 @@ module tb_regs;
     .rd_draining    (rd_draining),
     .drop_count     (drop_count),
     .symbol_count   (symbol_count),
+    .p1_position    (32'h0),
     .cp_req         (cp_req),
     .cp_write       (cp_write),
     .cp_addr        (cp_addr),
@@ -462,7 +463,7 @@ module tb_regs;
     queue(16'h0008, 1'b0, '0);
     queue(16'h0200, 1'b1, 32'h1);
     queue(16'h2000, 1'b0, '0);
-    queue(16'h0120, 1'b0, '0);
+    queue(16'h0124, 1'b0, '0);
     queue(16'h0158, 1'b1, 32'h1);
     queue(16'h0004, 1'b0, '0);
     wait_results(9);
