@@ -115,14 +115,24 @@ def quantize(signal):
 # case assembly
 
 class Case:
-    def __init__(self, name, shift1, shift2, gain_t, gain_f, p1_thresh=0, inter_base=0):
+    def __init__(self, name, shift1, shift2, gain_t, gain_f, p1_thresh=0, inter_base=0, sizes=6):
         self.name = name
         self.memory = {}
         self.descriptors = []
         self.cfg = {"shift1": shift1, "shift2": shift2, "gain_t": gain_t, "gain_f": gain_f,
                     "p1_thresh": p1_thresh, "inter_base": inter_base,
-                    "cp_base": CP_BASE, "cp_count": CP_COUNT, "cp_memory": CP_MEMORY}
+                    "cp_base": list(CP_BASE), "cp_count": list(CP_COUNT), "cp_memory": CP_MEMORY}
         self.carrier_words = set()
+
+        # Write the CP window only for the sizes that the case uses, because
+        # each window word costs the bench an AHB crossing.
+        self.sizes = sizes
+        self.check = None
+
+    def clear_cp_table(self, size):
+        """Give one size an empty CP table, which leaves its pilots unused."""
+        self.cfg["cp_base"][size] = 0
+        self.cfg["cp_count"][size] = 0
 
     def replace_cp_table(self, size, bins):
         """Give one size a table of its own, in the words of the common one."""
@@ -147,6 +157,7 @@ class Case:
     def descriptor(self, chan, size, guard, sample, carrier, tag, acq=False, restart=False, adj=0):
         n = 1024 << size
         words = n // 8
+        assert size < self.sizes
         assert carrier + words <= 65536
         for w in range(carrier, carrier + words):
             assert w not in self.carrier_words and w not in self.memory
@@ -164,8 +175,9 @@ class Case:
             (REG_INTER_BASE, cfg["inter_base"]),
         ]
         for size in range(6):
-            writes.append((REG_CP_TABLE0 + 4 * size, CP_BASE[size] | (CP_COUNT[size] << 16)))
-        used = CP_BASE[5] + (CP_COUNT[5] + 7) // 8
+            writes.append((REG_CP_TABLE0 + 4 * size, cfg["cp_base"][size] | (cfg["cp_count"][size] << 16)))
+        last = self.sizes - 1
+        used = CP_BASE[last] + (CP_COUNT[last] + 7) // 8
         for w in range(4 * used):
             word = cfg["cp_memory"][w // 4]
             low = 2 * (w % 4)
@@ -204,6 +216,27 @@ class Channel:
         return self.word_base + (self.MARGIN + (index + 1) * self.span) // 8
 
 
+def run_model(case):
+    """Carrier writes, status words and a trace entry per valid symbol.
+
+    Each trace entry also holds the descriptor's fields and the P1_POSITION
+    register after the symbol.
+    """
+    memory = top.Memory(dict(case.memory))
+    state = top.new_state()
+    writes, status, trace = [], [], []
+    for descriptor in case.descriptors:
+        fields = top.decode(descriptor)
+        if not fields["valid"]:
+            status.append(top.error_word(fields))
+            continue
+        symbol_writes, word = top.run_symbol(memory, fields, case.cfg, state, trace)
+        trace[-1].update({"fields": fields, "p1_position": state["p1_position"]})
+        writes.extend(symbol_writes)
+        status.append(word)
+    return writes, status, trace
+
+
 def write_list(path, values, digits):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -217,9 +250,7 @@ def write_case(case, out):
     os.makedirs(folder, exist_ok=True)
 
     # expected results from the model
-    memory = dict(case.memory)
-    trace = []
-    writes, status = top.run_symbols(memory, case.descriptors, case.cfg, trace)
+    writes, status, trace = run_model(case)
 
     # memory image in runs of consecutive words
     with open(os.path.join(folder, "memory.hex"), "w") as handle:
@@ -440,6 +471,142 @@ def case_pilots():
     return case
 
 
+def case_offset():
+    # The sample address of channel 2 moves back 128 words a symbol with adj
+    # of -128, so the offset climbs 1,024 samples a symbol. From symbol 32
+    # the offset minus 8 x adj leaves 16 bits, and from symbol 33 on the
+    # saturated offset lets the reads fall behind the nominal place. The
+    # stream is 107 samples late so that a guard correction enters the offset.
+    rng = np.random.default_rng(7)
+    case = Case("offset", shift1=3, shift2=3, gain_t=15, gain_f=15, sizes=1)
+    symbols = 34
+    channel = Channel(case, rng, 8192, size=0, guard=6, symbols=symbols, delay=107.0)
+    carrier = 20000
+    for index in range(symbols):
+        case.descriptor(2, 0, 6, channel.symbol_word(index) - 128 * index, carrier, tag=index,
+                        restart=index == 0, adj=-128 if index else 0)
+        carrier += 128
+    assert channel.word_base + channel.words < 20000 and carrier <= 65536
+    case.check = lambda trace: check_offset(trace, channel=2)
+    return case
+
+
+def check_offset(trace, channel):
+    """Hold the model's read base and offset update to doc/interface.rst."""
+    failures = []
+    previous = 0
+    beyond = 0
+    entries = [entry for entry in trace if entry["fields"]["chan"] == channel]
+    for index, entry in enumerate(entries):
+        fields = entry["fields"]
+
+        # read base from the previous stored offset, taken whole
+        if fields["restart"]:
+            previous = 0
+        load = previous - 8 * fields["adj"]
+        if abs(load) > 32767:
+            beyond += 1
+        expected = (8 * fields["sample"] + load) & top.ADDRESS_MASK
+        if entry["base"] != expected:
+            failures.append("offset: symbol %d reads from %d, expected 8 x (%d - %d) + %d = %d (%+d)"
+                            % (index, entry["base"], fields["sample"], fields["adj"], previous,
+                               expected, entry["base"] - expected))
+
+        # new offset saturated from the whole sum
+        correction = entry["status"]["terr"] if entry["loops"]["jump"] else 0
+        total = load + entry["adv"] - (fields["ng"] + fields["n"]) + correction
+        expected = max(-32768, min(32767, total))
+        if entry["loops"]["offset"] != expected:
+            failures.append("offset: symbol %d stores offset %d, expected sat16(%d) = %d"
+                            % (index, entry["loops"]["offset"], total, expected))
+        previous = entry["loops"]["offset"]
+    if beyond < 2:
+        failures.append("offset: only %d loads beyond 16 bits, the case no longer reaches them" % beyond)
+    return failures
+
+
+ACQUISITION_WINDOWS = 6
+ACQUISITION_SPAN = 1280
+POSITION_TOLERANCE = 4
+
+
+def case_acquisition():
+    # Each channel carries 8K guard 1/8 OFDM with one P1 and is searched by
+    # six back-to-back 1K guard 1/4 acquisition windows, one channel after
+    # the other, because the P1 detector keeps the context of one channel
+    # only. The P1 metric peaks 5 samples after a window boundary on channel
+    # 1, 20 samples before one on channel 4 and 130 samples after one on
+    # channel 6. Each row is channel, window and sample of the peak, carrier
+    # offset in 1K spacings and P1 seed.
+    placements = ((1, 3, 5, 0.30, 21), (4, 2, 1260, -0.25, 22), (6, 3, 130, 0.40, 23))
+    case = Case("acquisition", shift1=3, shift2=3, gain_t=0, gain_f=0, p1_thresh=12000 << 8, sizes=1)
+    case.clear_cp_table(0)
+    word = 16
+    carrier = 20000
+    tag = 0
+    for chan, window, position, spacings, seed in placements:
+        waveform = p1.waveform(scale=8000, seed=seed)
+        p1_signal = (waveform[:, 0] + 1j * waveform[:, 1]) / 8.0 / SAMPLE_RMS
+        start = window * ACQUISITION_SPAN + position - (p1_signal.size - 1)
+        assert 1000 <= start <= 3000
+        stream = Channel(case, np.random.default_rng(seed), word, size=3, guard=4, symbols=1,
+                         freq_bins=8 * spacings, insert=(start, p1_signal))
+        word += stream.words
+        first = stream.symbol_word(0)
+        for index in range(ACQUISITION_WINDOWS):
+            case.descriptor(chan, 0, 6, first + index * ACQUISITION_SPAN // 8, carrier, tag=tag, acq=True,
+                            restart=index == 0)
+            carrier += 128
+            tag += 1
+    assert word < 20000 and carrier <= 65536
+    case.check = lambda trace: check_acquisition(trace, placements)
+    return case
+
+
+def check_acquisition(trace, placements):
+    """Hold the model's P1 reports and windows to doc/interface.rst, Acquisition."""
+    failures = []
+    for chan, window, position, spacings, _ in placements:
+        entries = [entry for entry in trace if entry["fields"]["chan"] == chan]
+        first = 8 * entries[0]["fields"]["sample"]
+        peak = first + window * ACQUISITION_SPAN + position
+
+        # windows back to back, none moved
+        for k, entry in enumerate(entries):
+            if entry["base"] != first + k * ACQUISITION_SPAN or entry["loops"]["offset"] != 0:
+                failures.append("acquisition: channel %d window %d starts at %d (+%d), offset %d after it"
+                                % (chan, k, entry["base"], entry["base"] - first, entry["loops"]["offset"]))
+
+        # one report, in the window of the peak, at the peak
+        reports = []
+        for k, entry in enumerate(entries):
+            if not entry["p1_found"]:
+                continue
+            register = entry["p1_position"]
+            found = (register >> 20) & 7 == chan and (register >> 24) & 15 == entry["fields"]["tag"]
+            offset = register & 0x3FFFF
+            offset -= (offset & 0x20000) << 1
+            address = 8 * (entry["fields"]["sample"] - entry["fields"]["adj"]) + offset
+            reports.append((k, address - first - k * ACQUISITION_SPAN, found and register >> 31 == 1))
+            if not reports[-1][2]:
+                failures.append("acquisition: channel %d window %d P1_POSITION 0x%08x belongs to another symbol"
+                                % (chan, k, register))
+        places = ", ".join("window %d sample %d" % (k, at) for k, at, _ in reports) or "nowhere"
+        if len(reports) != 1:
+            failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported %d times, at %s"
+                            % (chan, window, position, len(reports), places))
+        elif reports[0][0] != window or abs(reports[0][1] - position) > POSITION_TOLERANCE:
+            failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported at %s"
+                            % (chan, window, position, places))
+
+        # frequency word from one P1 report
+        freq = entries[-1]["loops"]["freq"] / float(1 << 22)
+        if abs(freq - spacings) > 0.05:
+            failures.append("acquisition: channel %d F holds %.3f spacings after acquisition, expected about %.2f"
+                            % (chan, freq, spacings))
+    return failures
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -447,6 +614,8 @@ CASES = {
     "timing": case_timing,
     "inter": case_inter,
     "pilots": case_pilots,
+    "offset": case_offset,
+    "acquisition": case_acquisition,
 }
 
 
@@ -456,6 +625,7 @@ def main():
     parser.add_argument("--only", nargs="*", choices=sorted(CASES))
     parser.add_argument("--trace", action="store_true", help="print the loop state of every symbol")
     args = parser.parse_args()
+    failed = []
     for name in args.only or CASES:
         print("gen_cases: %s" % name)
         case = CASES[name]()
@@ -464,6 +634,19 @@ def main():
             report(name, trace, status)
         else:
             print("gen_cases: %s: %d descriptors, %d memory words" % (name, len(case.descriptors), len(case.memory)))
+
+        # hold the model to the specification where the case says how
+        if case.check is not None:
+            failures = case.check(trace)
+            for line in failures:
+                print("gen_cases: FAIL %s" % line)
+            if failures:
+                failed.append(name)
+            else:
+                print("gen_cases: %s: model meets the specification" % name)
+    if failed:
+        print("gen_cases: FAIL, the model breaks the specification in %s" % ", ".join(failed))
+        sys.exit(1)
 
 
 if __name__ == "__main__":
