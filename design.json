@@ -84,7 +84,9 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=pilots"
+      "+test=pilots",
+      "+test=offset",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/plan.rst",

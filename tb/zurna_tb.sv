@@ -1436,7 +1436,7 @@ module zurna_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "sizes", "p1", "timing", "inter", "pilots": case_name = test_name;
+      "workload", "sizes", "p1", "timing", "inter", "pilots", "offset", "acquisition": case_name = test_name;
       "stalls": case_name = "workload";
       "ahb": case_name = "inter";
       "core_reset", "fabric_reset": case_name = "timing";
