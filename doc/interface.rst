@@ -173,8 +173,9 @@ not reported if the channel's next descriptor does not continue the stream.
 When a P1 is found, the status word's p1 bit is 1 and P1_POSITION holds the
 coarse timing estimate, with the channel and tag of that symbol. The metric
 peaks at the last sample of the P1 symbol, which lies at sample address
-``8 x (sample - adj) + position``, so the P1 symbol starts 2,047 samples
-earlier. The register keeps its value until another acquisition symbol finds a
+``8 x sample + position`` of the descriptor that reported it (the position
+includes the channel's offset and ``-8 x adj``), so the P1 symbol starts
+2,047 samples earlier. The register keeps its value until another acquisition symbol finds a
 P1, so read it after the status word that reports the P1 and before the next
 acquisition symbol ends. The tag tells you which symbol the value belongs to.
 

@@ -136,6 +136,12 @@ run               case          ports                                 checks    
 ``pilots``        pilots        random latency, posted writes         two 16K symbols of one channel whose lower
                                                                       pilot sum is exactly (2\ :sup:`22`, 0), the
                                                                       drift of the second symbol
+``offset``        offset        random latency, posted writes         34 1K symbols whose ``adj`` of -128 drives
+                                                                      the offset to saturation and the next
+                                                                      loads past 16 bits
+``acquisition``   acquisition   random latency, posted writes         back-to-back 1K acquisition windows on
+                                                                      three channels, each P1 near a window
+                                                                      boundary reported once
 ================  ============  ====================================  ============================================  ==========
 
 Register run

@@ -299,4 +299,11 @@ inter         one 8K and one 16K symbol on channels 2 and 5
 pilots        two 16K symbols on channel 0, each four full-scale samples a
               quarter symbol apart, and a 16K CP table on bins 0 and 1 modulo
               4 that makes the lower pilot sum exactly (2\ :sup:`22`, 0)
+offset        34 1K guard 1/4 symbols on channel 2 with adj -128 after the
+              first, so that the offset saturates and later loads ask for
+              more than 16 bits
+acquisition   six back-to-back 1K guard 1/4 acquisition windows on each of
+              channels 1, 4 and 6, over 8K guard 1/8 streams each holding one
+              P1 whose peak lies 5 samples after, 20 before and 130 after a
+              window boundary
 ============  ===================================================================
