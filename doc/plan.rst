@@ -307,6 +307,22 @@ which ``ce_in`` is high (``tests/unit/sram_gate`` shows the assertion fail
 on an enable cut one cycle short). The outline, pin plan and constraints
 are unchanged.
 
+A second RTL change, for release 1.2, mends six functional faults, each
+with a test that fails without it (``doc/testplan.rst``). The loaded offset
+``offset - 8 x adj`` is kept in 17 bits, so that ``adj`` cannot wrap the
+read position. The guard error of an acquisition symbol never moves the
+window, so back-to-back acquisition windows stay contiguous. ``zo_p1``
+reports a P1 once across such windows (``doc/numerics/p1.rst``, Reports
+across windows), and its coarse timing reaches the new register
+P1_POSITION. The guard correlator's lag follows the resampler's step
+deviation (``doc/numerics/guard_pilot.rst``, Lag). The AHB slave loads a
+transfer only on an accepted address phase, takes write data at the first
+edge of the data phase, and starts a core write's crossing only once the
+synchronized fabric reset has seen that edge, so a fabric reset under a
+waiting access never applies data that no transfer carried (core writes
+take 9 wait states instead of 7). The outline, pin plan and constraints
+are unchanged.
+
 Release 1.1
 -----------
 
