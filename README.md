@@ -41,6 +41,22 @@ and run `make signoff` there: the commits after it change the RTL (the
 SRAM clock gates) and the flow (the tree keeps each gated SRAM on its gate,
 the swap stage's cell lookup, a GDS with a fixed date).
 
+**The RTL on `main` from commit b56af47 on is release 1.2's and is not
+signed off yet.** It mends six functional faults, each with a test that
+fails without the mend: the read position no longer wraps when `adj` moves
+a saturated offset (the loaded offset is 17 bits), an acquisition symbol's
+guard error no longer moves the window, a P1 across two back-to-back
+acquisition windows is reported once, the P1 coarse timing reaches the new
+register P1_POSITION (0x0120), the guard correlator's lag follows the
+resampler's step deviation, and a fabric reset under a waiting register
+access no longer applies data that no transfer carried (core writes now
+take 9 wait states, reads 7). Its function checks pass (see the table
+below the main one), and run r26 lays it out (`runs/r26_release_1_2.rst`);
+`make signoff` on that layout has not been run yet, so release 1.1 stays the
+signed-off design. The sign-off configuration now adds 3 mW for each SRAM
+macro to the power behind the IR check, as the specification asks, and the
+loop report fails on a negative loop slack.
+
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
 
@@ -70,6 +86,20 @@ sign-off timing itself.
 | static IR drop | <= 3% per rail | 8.86 mV, 1.27% on VDD (at a clock leaf buffer) and 7.92 mV, 1.13% on VSS (1.0: 1.55%, 1.83%) | r25 sign-off |
 | power at TT, workload run | release 1.1: at most 50.7 mW | **36.86 mW** (clock network 15.99, sequential 9.33, combinational 7.89, SRAM macros 3.65; leakage 1.50 inside these); release 1.0: 59.73 mW (SRAMs 25.32, clock network 17.09) | r25 sign-off; r23 |
 | DRC, LVS, antennas | clean | DRC 0 violations (3 of 3), LVS 7 of 7; the router found no violation; antennas N/A (no rules in the kit) | r25 sign-off |
+
+The release 1.2 RTL so far (function checks of commit b56af47's RTL with
+`signoff run --only lock,design,bench,mutants,coverage -j 6`; layout
+figures of r26):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 (1.1: 30,451) | bench `test=workload`, 16 of 16 runs pass |
+| 32K engine share, eight channels | about 60% | 60.6% (1.1: 60.6%) | bench `test=sizes` |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30 (one drawn mutant proved equivalent and replaced), 19 of 20 control (the same survivor as 1.1) | function checks |
+| coverage | 90% of lines and branches | 99.00% of lines, 98.28% of branches | function checks |
+| loops A and B single cycle | both close | at placement, estimated wires: +490.0 ps (A), +567.0 ps (B, guard), +632.4 ps (B, P1 prefix), +621.5 ps (B, P1 postfix); all 2,442 register-to-itself paths positive, worst +123.8 ps | r26 placement, `make loops` |
+| setup and hold after detailed routing | met at sign-off | SS setup -47.9 ps (TNS -239.9), FF hold -2.5 ps with extracted wires, before the repair on the routed wires (r25: -45.7 ps, -6.3 ps at the same stage) | r26 |
+| static IR drop with 3 mW per SRAM | <= 3% per rail | not measured yet | |
 
 ## Layout of the repository
 
@@ -147,6 +177,28 @@ before and after the SRAM clock gates.
 
 Closed:
 
+- release 1.2's function mends in RTL, model and documents, each with a
+  test that fails on the RTL and model of 8dc4c30 and passes on b56af47:
+  the offset load in 17 bits (`tests/unit/control`, bench `test=offset`),
+  no guard correction on acquisition symbols (`tests/unit/control`, bench
+  `test=acquisition`), one P1 report across back-to-back windows
+  (`tests/unit/p1`, bench `test=acquisition`), the P1_POSITION register
+  (`tests/unit/control`, the register tests of bench `test=ahb`), the guard
+  lag under a sampling clock offset (`tests/unit/guard`: terr within
+  +-16 samples at 250 ppm for 4K and 30 ppm for 32K, where the old lag gave
+  up to 107), and a fabric reset under a waiting access
+  (`tests/unit/ports`, `tb_fabric_reset`); every unit test, the four-state
+  reset simulation and the bench's 16 runs pass
+- the sign-off configuration sets `macro_mw` to 3 mW for both SRAM macros,
+  so the IR check rests on the specification's SRAM power; the loop report
+  fails a loop with negative slack in every target, and `check-loops-bad`
+  sees it reject a 100 ps core clock as well as a missing loop
+- specification fixes: reset lengths against the other clock, one count for
+  the read latency (at most 64 cycles after the edge that takes the
+  request), the pending-direction rule, unused register bits, carrier
+  addresses of a channel's next symbol, the offset's saturation, the step
+  deviation's tracking range, the lock bits' tests, the interpolator's
+  range, the reset crossings' reasons and the scan figures of release 1.1
 - release 1.1 (power) at commit d39fc56: `make signoff` from a clean
   checkout and an empty build and the `--release` run on it both give
   SIGNOFF PASS (r25); 36.86 mW at TT against the target of at most 50.7 mW
@@ -194,6 +246,25 @@ Closed:
 
 Open:
 
+- release 1.2 is not signed off: `make signoff` has not been run on r26's
+  layout, so the IR drop with 3 mW for each SRAM, timing with extracted
+  wires at every corner, DRC, LVS, equivalence and the RTL-to-netlist check
+  of the new RTL are not measured yet. r26's flow repeats r25's steps;
+  see `runs/r26_release_1_2.rst` for the stage it reached
+- weaknesses of the release 1.2 mends, found in their tests: the guard
+  lag scales the step deviation by N, so a step learned on 1K symbols and
+  carried to a 32K symbol of the same channel without a restart can move
+  the correlation off its peak (the `sizes` case's 32K symbol after two 1K
+  symbols now reports terr 125, and 2 before); a P1 whose metric has not
+  fallen by the end of a window is left to the next window and is lost if
+  the channel's next descriptor does not continue the stream, and such a
+  report comes up to 21 samples after the peak (44 at the highest noise
+  simulated); the rule that reports a P1 once rests on simulation of 1,600
+  placements at four noise levels, not on a proof; P1_POSITION is one
+  register for all channels, so you read it before the next acquisition
+  symbol ends; core register writes take two more wait states
+- flock is 1 with ferr 0 on a symbol whose CP table is empty (count 0),
+  seen in the `acquisition` case; noted, not changed
 - the SRAM clock gates' saving rests mostly on the kit's fakeram view,
   which charges 1.345 pJ on every clock edge whatever `ce_in` is; a silicon
   SRAM draws little on an edge without an access and would save less
@@ -231,7 +302,9 @@ Open:
 - the bench takes 88 s in r25's `make signoff` run (its RTL runs 64 s,
   the bench sharing the machine with the run's other checks) against the
   40 s that sign-off advises; the two longest runs (`sizes`, a 32K symbol,
-  and `workload`) are what the targets above are measured on. CI takes
+  and `workload`) are what the targets above are measured on. With
+  release 1.2's `offset` and `acquisition` runs the 16 runs took 155 s
+  together (133 s of the check) in the function checks of b56af47. CI takes
   about 38 minutes against its 20-minute aim; the synthesis and placement
   of the full design in its serial part bound it
 - the swap stage's fixes rest on the same extracted wires as sign-off; a
