@@ -83,7 +83,11 @@ workload's power with 3 mW added for each of the eight SRAM macros, so allow
 3 mW for each SRAM in the supply plan as well. Plan the chip's grid and
 package so that the supply at the block's pins leaves the block its own 3%.
 
-The block's own static drop in r25's sign-off was 8.86 mV (1.27%) on ``VDD``, at a
+Release 1.1's sign-off took the SRAM power from the kit's views (3.65 mW
+for all eight macros), not the 3 mW a macro of the grid's sizing. From
+release 1.2 on, the sign-off configuration adds 3 mW for each macro to the
+power behind the IR check; that figure has not been measured on a release
+1.2 layout yet. The block's own static drop in r25's sign-off was 8.86 mV (1.27%) on ``VDD``, at a
 clock tree leaf buffer in the east half, and 7.92 mV (1.13%) on ``VSS``, under half of its 3% share, with every cell's
 supply pins on their nets (the grid check passes 7 of 7); release 1.0 (r23)
 dropped 10.9 mV (1.55%) and 12.8 mV (1.83%). The power at TT on the

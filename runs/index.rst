@@ -108,3 +108,4 @@ r25   d39fc56      clean check-    +9.2      0           +3.1     0         0   
    r23_release
    r24_power_release
    r25_release_1_1
+   r26_release_1_2
