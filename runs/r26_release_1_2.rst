@@ -75,6 +75,7 @@ placement                              20:12      35
 clock trees                            20:35      22
 global route and repair                21:28      53
 detailed route                         22:18      50
+repair on the routed wires             23:44      86
 =====================================  =========  ==========
 
 Slack by stage (ps, SS setup and hold, then FF), against r25:
@@ -89,10 +90,16 @@ global route, SS setup        -35.1 (hold +9.9)     -12.0 (hold +12.3)
 global route, FF hold         +4.4                  +4.7
 detailed route, SS setup      -47.9 (hold +4.1)     -45.7 (hold -10.3)
 detailed route, FF hold       -2.5                  -6.3
+repair, SS setup              -23.7 (hold +9.3)     -3.0 (hold +11.3)
+repair, FF hold               +1.0                  +3.1
 ============================  ====================  ====================
 
 Global route left no congested place, and the router ended with 0
-violations. The worst setup path at placement is r25's kind,
+violations, after detailed routing and again after the repair on the
+routed wires (151,124 instances). The repair's own estimate before its
+reroute was +15.5 ps at SS (hold +10.7, FF hold +4.0); with extracted
+wires after the reroute one endpoint is left at -23.7 ps (TNS -23.7 ps).
+In r25 the swap stage took the same stage's -3.0 ps to +9.2 ps. The worst setup path at placement is r25's kind,
 ``u_fft/u_twiddle`` (``fine_sin_a`` to ``cos_fine_high_b``), and after
 global route ``u_p1/u_combine/product_qq_low``, ``u_fft/parity_wdata``
 and ``u_pilot/current_in`` lead (placement estimate on the global-route
@@ -114,8 +121,8 @@ Placement (``3_place.png``):
 Not yet run
 -----------
 
-At the time of this record the repair on the routed wires was running,
-and the swap stage, fill, GDS and views follow it. ``make signoff`` on
+At the time of this record the swap stage was running on the repaired
+database, and fill, GDS and views follow it. ``make signoff`` on
 the final database has not been run, so the sign-off figures of release
 1.2 (slack with extracted wires at every corner, IR drop with 3 mW for
 each SRAM, power, DRC, LVS, equivalence, the RTL-to-netlist check) are not

@@ -98,7 +98,7 @@ figures of r26):
 | mutants | 85% of 30, 70% of 20 control | 30 of 30 (one drawn mutant proved equivalent and replaced), 19 of 20 control (the same survivor as 1.1) | function checks |
 | coverage | 90% of lines and branches | 99.00% of lines, 98.28% of branches | function checks |
 | loops A and B single cycle | both close | at placement, estimated wires: +490.0 ps (A), +567.0 ps (B, guard), +632.4 ps (B, P1 prefix), +621.5 ps (B, P1 postfix); all 2,442 register-to-itself paths positive, worst +123.8 ps | r26 placement, `make loops` |
-| setup and hold after detailed routing | met at sign-off | SS setup -47.9 ps (TNS -239.9), FF hold -2.5 ps with extracted wires, before the repair on the routed wires (r25: -45.7 ps, -6.3 ps at the same stage) | r26 |
+| setup and hold on the routed database | met at sign-off | after the repair on the routed wires, with extracted wires: SS setup -23.7 ps at one endpoint (TNS -23.7), hold +9.3 ps at SS and +1.0 ps at FF, 0 router violations; the swap stage, which took r25 from -3.0 to +9.2 ps at this point, had not ended when this was written | r26 |
 | static IR drop with 3 mW per SRAM | <= 3% per rail | not measured yet | |
 
 ## Layout of the repository
