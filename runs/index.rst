@@ -88,7 +88,7 @@ r26   b56af47      release 1.2     -23.7     -23.7       +1.0     0         0   
                    wires, swap
                    running; not
                    signed off
-                   (SS, extracted)
+                   (SS, routed)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
