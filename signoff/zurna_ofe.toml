@@ -72,8 +72,9 @@ from = ["u_cdc.h_error", "u_cdc.h_rdata"]
 to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.ahb_hrdata"]
 reason = "answer held on clk while the acknowledge is low; hclk takes it only after the synchronized acknowledge"
 
-# IR drop at the workload's power with 3 mW more for each SRAM macro, the
-# figure that the specification gives for an SRAM in place of the kit's view
+# IR drop at the workload's power with 3 mW added for each SRAM macro, as the
+# specification gives it. The sign-off adds it to each macro's power from the
+# kit's view, so the power figure of a run includes it too (24 mW in all).
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 3.0
