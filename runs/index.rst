@@ -82,13 +82,14 @@ r25   d39fc56      clean check-    +9.2      0           +3.1     0         0   
                    release 1.1,
                    36.86 mW
                    (SS, signoff)
-r26   b56af47      release 1.2     -23.7     -23.7       +1.0     0         0      19,821       :doc:`r26_release_1_2`
-                   RTL; repair                           (FF)                      (placed)
-                   on the routed
-                   wires, swap
-                   running; not
-                   signed off
-                   (SS, routed)
+r26   b56af47,     release 1.2     +8.8      0           +1.0     0         0      19,821       :doc:`r26_release_1_2`
+      signoff at   RTL; make                             (FF)                      (placed)
+      77cd4cd      signoff: FAIL
+                   on rtl alone
+                   (search limit;
+                   alone: PASS);
+                   not signed off
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
