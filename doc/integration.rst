@@ -8,13 +8,20 @@ on the north and east edges. This page gives what you must provide around it
 and the views that you place and time it with. The ports and registers
 themselves are given in :doc:`interface`.
 
-The figures come from run r25, the release 1.1 run: ``make signoff`` from
-a clean checkout of commit d39fc56 and an empty build, whose sign-off run
-and ``--release`` run both passed, and each one names its source; where r25
-did not give a figure, the older run is named. Release 1.1 differs from
-release 1.0 (commit e6644c7, run r23) by a clock gate ahead of each SRAM's
-clock pin; its ports, pin plan, outline, grid and constraints are 1.0's. Take the block's state from the README (Status), and take
-the views that ``make handoff`` collects from that build.
+The figures come from run r26, the layout of release 1.2 (RTL of commit
+b56af47, built at 77cd4cd): its ``make signoff`` passed every check but
+``rtl``, whose search stopped at its 30-minute limit in the whole run, and
+``rtl`` run alone on the same database passed. Release 1.2 therefore has no
+SIGNOFF PASS yet; the last signed-off design is release 1.1 (commit
+d39fc56, run r25), whose figures stand in brackets where this page gives
+them. Release 1.2 differs from 1.1 by the function mends of
+:doc:`plan` (the new read-only register P1_POSITION, and core register
+writes that take 9 wait states); its ports, pin plan, outline, grid and
+constraints are 1.1's, and 1.1 differs from release 1.0 (commit e6644c7,
+run r23) by a clock gate ahead of each SRAM's clock pin. Each figure names
+its source; where r26 did not give one, the older run is named. Take the
+block's state from the README (Status), and take the views that ``make
+handoff`` collects from the build that you integrate.
 
 
 Outline and keep-out
@@ -83,18 +90,20 @@ workload's power with 3 mW added for each of the eight SRAM macros, so allow
 3 mW for each SRAM in the supply plan as well. Plan the chip's grid and
 package so that the supply at the block's pins leaves the block its own 3%.
 
-Release 1.1's sign-off took the SRAM power from the kit's views (3.65 mW
-for all eight macros), not the 3 mW a macro of the grid's sizing. From
-release 1.2 on, the sign-off configuration adds 3 mW for each macro to the
-power behind the IR check; that figure has not been measured on a release
-1.2 layout yet. The block's own static drop in r25's sign-off was 8.86 mV (1.27%) on ``VDD``, at a
-clock tree leaf buffer in the east half, and 7.92 mV (1.13%) on ``VSS``, under half of its 3% share, with every cell's
-supply pins on their nets (the grid check passes 7 of 7); release 1.0 (r23)
-dropped 10.9 mV (1.55%) and 12.8 mV (1.83%). The power at TT on the
-workload run is 36.86 mW: clock network 15.99 mW, sequential 9.33,
-combinational 7.89 and SRAM macros 3.65, with 1.50 mW of leakage inside
-these (r25 sign-off; release 1.0: 59.7 mW, of it SRAMs 25.3 and clock
-network 17.1).
+From release 1.2 on, the sign-off configuration adds 3 mW for each SRAM
+macro to the power behind the IR check (61.2 mW in all in r26). The
+block's own static drop in r26's sign-off is 11.4 mV (1.62%) on ``VDD``
+and 10.4 mV (1.48%) on ``VSS``, about half of its 3% share, with every
+cell's supply pins on their nets (the grid check passes 7 of 7). Release
+1.1's sign-off took the SRAM power from the kit's views (3.65 mW for all
+eight macros) and read 1.27% and 1.13% (r25); release 1.0 (r23) read
+1.55% and 1.83%. The power at TT on the
+workload run, as the sign-off run gives it with the 3 mW a macro added, is
+61.25 mW: clock network 16.36 mW, sequential 9.37, combinational 7.89 and
+SRAM macros 27.64 (24.0 of it added, 3.64 from the kit's views), with
+1.51 mW of leakage inside these (r26 sign-off). Without the addition that
+is 37.25 mW (release 1.1, r25: 36.86 mW; release 1.0: 59.7 mW, of it SRAMs
+25.3 and clock network 17.1).
 
 Clocks
 ------
@@ -102,51 +111,49 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous in functional use. ``clk`` enters at
 the middle of the east edge and ``hclk`` beside the AHB pins. The table gives
 their latency from the pin to the register clock pins, midway between early
-and late arrival, with the extracted wires of the r25 final database (r25,
+and late arrival, with the extracted wires of the r26 final database (r26,
 ``clock-report-final``).
 
 =======  ======  =====  ========  =========  ========  =========
 clock    corner  sinks  min (ps)  mean (ps)  max (ps)  skew (ps)
 =======  ======  =====  ========  =========  ========  =========
-clk      SS      21234  331.8     365.1      398.5     66.7
-clk      FF      21234  219.9     236.3      260.6     40.7
-hclk     SS      111    388.8     398.9      426.5     37.7
-hclk     FF      111    215.6     221.4      232.5     16.9
+clk      SS      21496  337.2     371.6      411.0     73.7
+clk      FF      21496  225.3     242.3      263.5     38.3
+hclk     SS      146    396.9     406.2      425.9     29.1
+hclk     FF      146    223.2     228.4      238.7     15.5
 =======  ======  =====  ========  =========  ========  =========
 
 The clock report covers SS and FF only. Balance the chip's tree so that the block's
 clock pin is reached earlier than the chip registers that talk to the block
-by the mean latency, 365.1 ps at SS and 236.3 ps at FF for ``clk``, and
-398.9 ps and 221.4 ps for ``hclk``. Each
+by the mean latency, 371.6 ps at SS and 242.3 ps at FF for ``clk``, and
+406.2 ps and 228.4 ps for ``hclk``. Each
 timing model carries the latency of ``clk`` and ``hclk`` as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip-level
 tree tool can take as the pins' insertion delay, and ``make handoff`` prints
 them for each corner. The skew on ``clk`` is over the plan's 35 ps and the
 insertion delay over its 300 ps, both still open. The flow delays the
 ``hclk`` tree to the ``clk`` latency, and the project's balance check holds
-the two means within 40 ps at SS and 25 ps at FF (r25: ``hclk`` +33.8 ps
-at SS and -14.9 ps at FF against ``clk``). Each SRAM's clock pin hangs on
-its own clock gate, and the eight lie within -5.9 to +8.6 ps of the ``clk``
-mean at SS.
+the two means within 40 ps at SS and 25 ps at FF (r26: ``hclk`` +34.6 ps
+at SS and -13.9 ps at FF against ``clk``). Each SRAM's clock pin hangs on
+its own clock gate, and the eight lie within -16.4 to +7.7 ps of the
+``clk`` mean at SS.
 
 The block leaves little hold margin inside, where it was timed with 8 ps of
 hold uncertainty and 5% early and late derate on cells and wires. Worst hold
-slack (r25 sign-off; release 1.0 in brackets):
+slack (r26 sign-off; release 1.1, r25, in brackets):
 
 =======  ========  ========  ========
          SS (ps)   TT (ps)   FF (ps)
 =======  ========  ========  ========
-func     +11.3     +10.5     +3.1
-         (+17.4)   (+12.8)   (+2.5)
-shift    +11.3     +10.5     +3.1
-         (+12.5)   (+12.8)   (+2.5)
+func     +9.3      +6.7      +1.0
+         (+11.3)   (+10.5)   (+3.1)
+shift    +9.3      +6.7      +1.0
+         (+11.3)   (+10.5)   (+3.1)
 =======  ========  ========  ========
 
-The +3.1 ps at FF is ``u_fft/u_twiddle/cos_fine_high_b[1][9]`` to
-``u_fft/u_twiddle/high_sin_c[1][9]``; at TT the worst is
-``u_p1/write_position[3]`` to ``u_p1/align_addr[1]``, and at SS
-``u_resamp/tap_m1[25]`` into the scan input of
-``u_mem_rd/u_main/entries[1369]``. Flat timing of the chip eats these
+The +1.0 ps at FF is ``u_p1/postfix12_q[3]`` to
+``u_p1/postfix_sum_q[24]``; at SS and TT the worst is
+``u_guard/end_position[0]`` to ``u_guard/bank[33]``. Flat timing of the chip eats these
 margins first. Keep the hold uncertainty of ``clk`` and ``hclk`` at 8 ps,
 and time with clock reconvergence pessimism removal. Without it, the derate
 on the part of the chip's tree ahead of the block's pin counts against every
@@ -155,14 +162,14 @@ and late, which is more than the whole margin at TT.
 
 At the ports, the budgets allow 0 ps of minimum delay against the block's
 mean register arrival, and the block's port registers lie within 44.4 ps of
-that mean at every corner (r25's clocks check passed all 16 items, the
-worst 22.6 ps at SS). With ideal clocks and every port at 0 ps, the models
-of the r25 database leave at least 109.9 ps of hold at SS, 79.3 ps at TT and
-57.5 ps at FF, and 553.4 ps, 592.3 ps and 621.2 ps of setup (r25, ``make
-handoff``; release 1.0: 111.5, 81.4 and 59.5 ps of hold). The models give
-``clk`` a latency of 299.0 to 382.7 ps at SS, 241.9 to 295.6 ps at TT and
-206.8 to 257.8 ps at FF, and ``hclk`` 361.5 to 409.5 ps, 261.4 to 293.7 ps
-and 203.9 to 227.0 ps.
+that mean at every corner (r26's clocks check passed all 16 items, the
+worst 23.6 ps at SS). With ideal clocks and every port at 0 ps, the models
+of the r26 database leave at least 111.8 ps of hold at SS, 88.9 ps at TT and
+69.4 ps at FF, and 498.0 ps, 526.0 ps and 544.1 ps of setup (r26, ``make
+handoff``; release 1.1, r25: 109.9, 79.3 and 57.5 ps of hold, 553.4,
+592.3 and 621.2 ps of setup). The models give ``clk`` a latency of 306.4
+to 398.9 ps at SS, 247.6 to 308.3 ps at TT and 211.2 to 261.5 ps at FF,
+and ``hclk`` 371.4 to 423.0 ps, 270.1 to 305.0 ps and 212.2 to 237.2 ps.
 Any amount by which a chip register that drives the block is clocked earlier
 than the block's registers comes off that margin. A chip register that takes
 a block output and is clocked later than the block's registers loses the
@@ -205,13 +212,13 @@ port           width  hook-up
 
 Every flop is on one of 16 chains, except the synchronizer stages. In shift,
 both clock ports carry the same 250 MHz tester clock, and ``scan_mode`` and
-``scan_en`` are held high. In r25 the chains hold 1,333 or 1,334 flops,
+``scan_en`` are held high. In r26 the chains hold 1,351 or 1,352 flops,
 chain 2 holds the only lock-up latch, and every chain inverts once for each
-flop, so chains 6 to 15 return the complement of what they take. The
-chains are stitched by
+flop, so chain 15, the one with an odd length, returns the complement of
+what it takes and the others return it as taken. The chains are stitched by
 location in every run, so take their lengths and end flops from
 ``zurna_ofe_scan_chains.txt`` of the run that you integrate. Shift setup has
-+1,782.0 ps at SS and shift hold +3.1 ps at FF (r25 sign-off).
++1,800.4 ps at SS and shift hold +1.0 ps at FF (r26 sign-off).
 
 Memory controller
 -----------------
@@ -327,8 +334,8 @@ file                             use
 
 The models were written from the functional constraints without
 ``set_driving_cell``, one corner in each session, with the tree's latency in
-their arcs. Their ``VDD`` and ``VSS`` are supply pins. Their area, 30,515.8
-um2 (r25), is not the outline's, so take the outline from the abstract.
+their arcs. Their ``VDD`` and ``VSS`` are supply pins. Their area, 30,776.8
+um2 (r26), is not the outline's, so take the outline from the abstract.
 The kit has one set of extraction rules, so the three parasitics files
 differ only in their header. The SDC files read the port budget procedure of
 the sign-off command, so they time the block alone where that command is
@@ -342,12 +349,13 @@ derate. These figures therefore rest on typical SRAM data and are estimates:
 
 * SS and FF timing of paths that start or end at an SRAM, in the sign-off
   figures and in the block's own reports
-* the SRAM power, 3.65 mW of the 36.86 mW at TT (r25 sign-off; 25.3 mW of
-  59.7 mW in release 1.0), and the 3 mW for each SRAM in the 84 mW for
-  which the grid was sized. The kit's SRAM views charge the clock pin's
+* the SRAM power from the kit's views, 3.64 mW at TT in r26 (3.65 mW in
+  r25; 25.3 mW of 59.7 mW in release 1.0), and the 3 mW for each SRAM
+  that the sign-off adds for the IR check and that the grid was sized
+  with. The kit's SRAM views charge the clock pin's
   energy at every clock edge whatever ``ce_in`` is: each macro's clock
   gate passes an edge only in a cycle with an access, so a tile draws
-  0.78 mW (accessed in 21.0% of the workload's cycles), ``u_cp_pos``
+  0.78 mW (accessed in 20.9% of the workload's cycles in r26), ``u_cp_pos``
   0.139 mW (0.3%) and each P1 macro its leakage alone, 0.129 mW. A silicon
   SRAM draws little on an edge without an access, so its power would be
   nearer the view's per-access figure than release 1.0's 3.03 mW a macro

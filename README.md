@@ -50,12 +50,23 @@ acquisition windows is reported once, the P1 coarse timing reaches the new
 register P1_POSITION (0x0120), the guard correlator's lag follows the
 resampler's step deviation, and a fabric reset under a waiting register
 access no longer applies data that no transfer carried (core writes now
-take 9 wait states, reads 7). Its function checks pass (see the table
-below the main one), and run r26 lays it out (`runs/r26_release_1_2.rst`);
-`make signoff` on that layout has not been run yet, so release 1.1 stays the
-signed-off design. The sign-off configuration now adds 3 mW for each SRAM
-macro to the power behind the IR check, as the specification asks, and the
-loop report fails on a negative loop slack.
+take 9 wait states, reads 7). Run r26 lays it out
+(`runs/r26_release_1_2.rst`, picture `runs/pictures/r26_layout.png`), and
+`make signoff SIGNOFF_FLAGS="-j 15 --record"` on r26's build at commit
+77cd4cd (whose RTL and flow are b56af47's) ended **SIGNOFF FAIL with one
+failed check, `rtl`**: its search for renamed and merged registers stopped
+at its fixed 30 minutes in the whole run and reported 2,461 registers as
+differing, the tool fault seen in r16 to r20. Run alone on the same
+database, `rtl` passed all 7 items in 1,332 s. The other 27 checks passed
+in the whole run (frozen, antenna, rebuilt, levels, faults and record not
+applicable): setup +8.8 ps at SS, hold +1.0 ps at FF, TNS 0, DRC 0, LVS 7
+of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM.
+The `--release` run has not been run, so release 1.2 is not signed off and
+release 1.1 stays the signed-off design; `signoff/pending` now lists the
+`rtl` tool fault again, with the lone run standing in. The sign-off
+configuration adds 3 mW for each SRAM macro to the power behind the IR
+check, as the specification asks, and the loop report fails on a negative
+loop slack.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -87,19 +98,31 @@ sign-off timing itself.
 | power at TT, workload run | release 1.1: at most 50.7 mW | **36.86 mW** (clock network 15.99, sequential 9.33, combinational 7.89, SRAM macros 3.65; leakage 1.50 inside these); release 1.0: 59.73 mW (SRAMs 25.32, clock network 17.09) | r25 sign-off; r23 |
 | DRC, LVS, antennas | clean | DRC 0 violations (3 of 3), LVS 7 of 7; the router found no violation; antennas N/A (no rules in the kit) | r25 sign-off |
 
-The release 1.2 RTL so far (function checks of commit b56af47's RTL with
-`signoff run --only lock,design,bench,mutants,coverage -j 6`; layout
-figures of r26):
+Release 1.2 as laid out in r26 (RTL of b56af47, `make signoff` at 77cd4cd,
+whole run SIGNOFF FAIL on `rtl` alone, see above; `runs/r26_release_1_2.rst`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 (1.1: 30,451) | bench `test=workload`, 16 of 16 runs pass |
-| 32K engine share, eight channels | about 60% | 60.6% (1.1: 60.6%) | bench `test=sizes` |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30 (one drawn mutant proved equivalent and replaced), 19 of 20 control (the same survivor as 1.1) | function checks |
-| coverage | 90% of lines and branches | 99.00% of lines, 98.28% of branches | function checks |
-| loops A and B single cycle | both close | at placement, estimated wires: +490.0 ps (A), +567.0 ps (B, guard), +632.4 ps (B, P1 prefix), +621.5 ps (B, P1 postfix); all 2,442 register-to-itself paths positive, worst +123.8 ps | r26 placement, `make loops` |
-| setup and hold on the routed database | met at sign-off | after the repair on the routed wires, with extracted wires: SS setup -23.7 ps at one endpoint (TNS -23.7), hold +9.3 ps at SS and +1.0 ps at FF, 0 router violations; the swap stage, which took r25 from -3.0 to +9.2 ps at this point, had not ended when this was written | r26 |
-| static IR drop with 3 mW per SRAM | <= 3% per rail | not measured yet | |
+| core clock, setup | 1.125 GHz, WNS >= 0 | +8.8 ps at SS (`u_cdc/reg_addr[4]` to `u_regs/p1_thresh[17]`), +95.6 ps at TT, +121.3 ps at FF; TNS 0 (1.1: +9.2, +135.5, +195.4 ps) | r26 sign-off |
+| scan shift, setup | 250 MHz | +1,800.4 ps at SS, +1,856.2 ps at TT, +1,871.7 ps at FF | r26 sign-off |
+| hold, func and shift | >= 0 | +9.3 ps at SS, +6.7 ps at TT, +1.0 ps at FF (`u_p1/postfix12_q[3]` to `u_p1/postfix_sum_q[24]`); 1.1: +11.3, +10.5, +3.1 ps | r26 sign-off |
+| slew and capacitance | Liberty limits | no pin over either limit at SS, TT or FF; electrical 13 of 13 (worst slew 316.2 ps against 320, worst load 17.07 fF against 23.04) | r26 sign-off |
+| 4K symbol, descriptor to last carrier | <= 32,000 cycles | 30,451 (1.1: 30,451) | r26 sign-off, bench 16 of 16 runs |
+| 32K engine share, eight channels | about 60% | 60.6% (1.1: 60.6%) | r26 sign-off, bench `test=sizes` |
+| loops A and B single cycle | both close | +431.0 ps (A), +564.3 ps (B, guard), +642.6 ps (B, P1 prefix), +618.9 ps (B, P1 postfix); all 2,442 register-to-itself paths positive, worst +110.0 ps (1.1: +408.1, +566.9, +570.8, +616.3 ps) | r26 final database, extracted wires, `loops-final` |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30 (one drawn mutant proved equivalent and replaced), 19 of 20 control (the same survivor as 1.1) | r26 sign-off |
+| coverage | 90% of lines and branches | 99.00% of lines, 98.28% of branches | r26 sign-off |
+| gate-level simulation, equivalence | bench passes, final = synthesized | both pass (gatesim 24 of 24) | r26 sign-off |
+| RTL to final netlist | equal | **fails in the whole run** (search stopped at 30 minutes, 2,461 of 21,625 registers reported); alone on the same database passes 7 of 7 in 1,332 s (2 of 66,397 compare points on 20,000 random cycles); listed in `signoff/pending` as a tool fault | r26 sign-off; r26 `--only rtl` |
+| static IR drop | <= 3% per rail, with 3 mW per SRAM | 11.4 mV, 1.62% on VDD and 10.4 mV, 1.48% on VSS, both at `clkbuf_5_17_0_clk` (1.1 without the SRAM power: 1.27%, 1.13%) | r26 sign-off |
+| power at TT, workload run | release 1.1: at most 50.7 mW | sign-off figure 61.25 mW, of it 24.0 mW that the configuration adds for the SRAMs (3 mW each, for IR); without that addition 37.25 mW (clock network 16.36, sequential 9.37, combinational 7.89, SRAM macros from the kit's views 3.64; leakage 1.51); 1.1: 36.86 mW, measured without the addition | r26 sign-off, `flow/scripts/power_breakdown.py` |
+| standard cells | at most 150,000 by the size bar | 135,212 synthesized; 145,295 in the final layout before fill, among them 4,968 hold buffers and 3,039 clock balancing cells | r26 |
+| utilization over core less keep-out | 54% at the floorplan | 54.3% (synthesized area) | r26, `check-utilization` |
+| clock skew and insertion at SS | 35 ps, 300 ps (plan) | **missed: clk 73.7 ps skew, 337.2 to 411.0 ps**; hclk 29.1 ps, 396.9 to 425.9 ps (FF: clk 38.3 ps, hclk 15.5 ps); hclk mean +34.6 ps behind clk at SS, -13.9 ps at FF (own balance check passes) | r26, `clock-report-final` |
+| port register skew, clock slew | sign-off: 44.4 ps, 60 ps | the clocks check passes all 16 items (23.6 ps, 59.3 ps at TT) | r26 sign-off |
+| SLVT share | <= 32% of cells | 13.5% (19,581 of 145,295) | r26, `check-slvt` |
+| DRC, LVS | clean | DRC 0 violations (3 of 3), LVS 7 of 7, routing 5 of 5 (0 violations, 839,064 um of wire, 1,523,157 vias) | r26 sign-off |
+| scan shift through every chain | passes | 16 chains of 1,351 or 1,352 flops, one lock-up latch: PASS | r26, `scan-shift-final` |
 
 ## Layout of the repository
 
@@ -169,17 +192,30 @@ check ended at 2,040 s). `SIGNOFF_FLAGS` defaults to `-j 15`; run it alone
 on the machine, since the `rtl` check's search stops at 30 minutes. The
 `--release` run on r25's build took 93 minutes, its first 23 beside the
 last checks of `make signoff`. `make handoff` then collects the views for
-chip integration and reads each one back (4 minutes 47 seconds in r25).
+chip integration and reads each one back (4 minutes 47 seconds in r25). On
+r26's machine, 1.5 to 2 times slower, the stages took 5 hours 6 minutes to
+the views (synthesis to placement 46 minutes, tree 22, global route 53,
+detailed route 50, repair on the routed wires 86, swap 28, fill to views
+21), the own checks 13 minutes and the whole sign-off run 3 hours 10
+minutes (`routing` last at 11,347 s); its `rtl` search stopped at its
+limit there. `make handoff` took 10 minutes.
 
 ## Status
 
-Figures are those of r25 (`runs/r25_release_1_1.rst`): `make signoff` from
-a clean checkout of commit d39fc56 and an empty build, and the `--release`
-run on it, unless named. r25's stage reports, sign-off figures and power
+Figures of release 1.1 are those of r25 (`runs/r25_release_1_1.rst`):
+`make signoff` from a clean checkout of commit d39fc56 and an empty build,
+and the `--release` run on it, unless named; figures of release 1.2 are
+r26's (`runs/r26_release_1_2.rst`). r25's stage reports, sign-off figures and power
 equal r24's (`runs/r24_power_release.rst`), which gives the power by part
 before and after the SRAM clock gates.
 
 Closed:
+
+- release 1.2 laid out at full size (r26): `make signoff` at 77cd4cd passes
+  every check but `rtl` (27 passed), and `rtl` alone on the same database
+  passes; the project's own checks on the final database pass (clock
+  balance, loops, scan shift through all 16 chains, SLVT 13.5%,
+  utilization 54.3%); `make handoff` reads every view back
 
 - release 1.2's function mends in RTL, model and documents, each with a
   test that fails on the RTL and model of 8dc4c30 and passes on b56af47:
@@ -250,11 +286,24 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off: `make signoff` has not been run on r26's
-  layout, so the IR drop with 3 mW for each SRAM, timing with extracted
-  wires at every corner, DRC, LVS, equivalence and the RTL-to-netlist check
-  of the new RTL are not measured yet. r26's flow repeats r25's steps;
-  see `runs/r26_release_1_2.rst` for the stage it reached
+- release 1.2 is not signed off: r26's `make signoff` (77cd4cd) ended
+  SIGNOFF FAIL on `rtl` alone, a tool fault now listed in `signoff/pending`
+  (below), and the `--release` run has not been run. The next step is the
+  `--release` run on a build of this commit, alone on the machine; with the
+  pending row a whole run whose `rtl` search stops again ends SIGNOFF OPEN,
+  which is not a sign-off either. Synthesis that keeps the flip-flops' names
+  (`signoff help logic`) may let the search end in time; it changes the
+  netlist and needs a new layout, and was not tried
+- the `rtl` check's search stops at 30 minutes of wall clock in a whole
+  run: it passed in every whole run from r21 to r25 at 15 cores, and failed
+  in r26's (this machine ran the flow's stages 1.5 to 2 times slower than
+  r25's), as in r16 to r20; alone on r26's database it passed in 1,332 s
+- the sign-off power figure now includes the 3 mW for each SRAM that the
+  configuration adds for the IR check: 61.25 mW in r26, over release 1.1's
+  target of at most 50.7 mW, which was measured on the kit's SRAM views
+  alone (36.86 mW in r25; 37.25 mW in r26 without the addition, by
+  subtraction of the 24.0 mW). Which of the two figures that target
+  applies to is not stated by the specification; both are given here
 - weaknesses of the release 1.2 mends, found in their tests: the guard
   lag scales the step deviation by N, so a step learned on 1K symbols and
   carried to a 32K symbol of the same channel without a restart can move
@@ -284,23 +333,21 @@ Open:
   leakage but took setup at SS from +3.6 to -2.8 ps;
   `flow/scripts/diag/leakage_swap_trial.tcl`); the hold buffers draw
   0.092 mW
-- clock skew and insertion (listed in `signoff/pending`): `clk` 66.7 ps at
-  SS against the plan's 35 ps, insertion up to 398.5 ps against 300 ps,
-  missed by all three attempts (r21; release 1.0: 70.7 ps, 403.1 ps). It is
+- clock skew and insertion (listed in `signoff/pending`): `clk` 73.7 ps at
+  SS against the plan's 35 ps, insertion up to 411.0 ps against 300 ps
+  (r26; release 1.1: 66.7 ps, 398.5 ps; release 1.0: 70.7 ps, 403.1 ps),
+  missed by all three attempts (r21). It is
   limited by the `clk` port at the middle of the east edge, about 160 um
   from the tree's root, 6 or 7 buffers from the root to every leaf, the
   clock gate below each gated leaf, and balancing cells that give about 30%
   more delay once routed than planned. The SLVT tree costs about 3.5 mW of
   clock power over r20's LVT tree
-- the margins are thin: setup +9.2 ps at SS, hold +3.1 ps at FF. r25
+- the margins are thin: setup +8.8 ps at SS, hold +1.0 ps at FF, clock
+  slew 59.3 ps at TT against the clocks check's 60 ps (r26; release 1.1:
+  +9.2 ps, +3.1 ps, 51.6 ps). r25
   repeated r24's stage reports and figures, and r22 and r23 repeated r21's
   database exactly, so the flow repeats at its pinned thread counts, but
   any change to a stage's input moves these figures
-- the `rtl` check passed in every whole run since r21 at 15 cores (r25:
-  2,040 s in `make signoff`, 2,204 s in the release run); in r19 and r20
-  (10 cores, other work beside it) its fixed 30-minute search ran out.
-  Nothing in the check changed, so a whole run on a busy machine may fail
-  it again
 - the cell count is 2.7 times the planned 50,000; the plan's estimate was
   corrected rather than the function cut (r01; the plan's Units table)
 - the bench takes 88 s in r25's `make signoff` run (its RTL runs 64 s,
