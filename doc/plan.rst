@@ -323,6 +323,21 @@ waiting access never applies data that no transfer carried (core writes
 take 9 wait states instead of 7). The outline, pin plan and constraints
 are unchanged.
 
+Release 1.2, not declared
+-------------------------
+
+Run r26 (``runs/r26_release_1_2.rst``) laid out release 1.2's RTL (commit
+b56af47) with release 1.1's flow, constraints and floorplan. ``make
+signoff`` at commit 77cd4cd gave SIGNOFF FAIL with one failed check,
+``rtl``, whose search for renamed and merged registers stopped at its
+fixed 30 minutes in the whole run; run alone on the same database it
+passed all 7 items. The other 27 checks passed: setup +8.8 ps at SS, hold
++1.0 ps at FF, IR drop 1.62% on VDD and 1.48% on VSS with 3 mW for each
+SRAM, the 4K symbol in 30,451 cycles, the 32K engine share 60.6%, and
+loops A and B in one cycle (+431.0 ps and +564.3 ps at the least). No
+``--release`` run has been made, so release 1.1 stays the signed-off
+design.
+
 Release 1.1
 -----------
 

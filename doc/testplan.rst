@@ -324,7 +324,11 @@ its mutants, after one drawn mutant (``rtl/zo_fft.sv:147``, bit 1 of
 control draw catches 19 of 20, and its survivor is ``valid[8]`` stuck at 1
 in ``u_p1.align_enable`` (now ``rtl/zo_p1.sv:554``), as below. The new
 ``acquisition`` run catches a mutant of the P1 report rule. These are the
-function checks of commit b56af47's RTL, 539 s at ``-j 6``.
+function checks of commit b56af47's RTL, 539 s at ``-j 6``. The whole
+sign-off run of r26 (commit 77cd4cd, same RTL) gave the same figures:
+mutants 100% and 95% of the control draw, coverage 99.00% of lines and
+98.28% of branches, bench 16 of 16, and gatesim 24 of 24 on the
+synthesized and the final netlist.
 
 =======================================  ========  ================  ==============================================
 mutant                                   verdict   caught by         reason or check
