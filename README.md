@@ -63,7 +63,9 @@ applicable): setup +8.8 ps at SS, hold +1.0 ps at FF, TNS 0, DRC 0, LVS 7
 of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM.
 The `--release` run has not been run, so release 1.2 is not signed off and
 release 1.1 stays the signed-off design; `signoff/pending` now lists the
-`rtl` tool fault again, with the lone run standing in. The sign-off
+`rtl` tool fault again, with the lone run standing in. The commits after
+77cd4cd change only the README, `doc/`, `runs/`, `signoff/pending` and a
+comment in `signoff/zurna_ofe.toml`. The sign-off
 configuration adds 3 mW for each SRAM macro to the power behind the IR
 check, as the specification asks, and the loop report fails on a negative
 loop slack.
