@@ -161,11 +161,12 @@ Acquisition
 -----------
 
 With the acquisition bit set, the block also runs the P1 detector on the
-``Ng + N`` resampled samples of the symbol. On such a symbol the guard error is
-reported but never moves the window, so if you issue a channel's acquisition
-descriptors back to back (sample address advanced by ``(Ng + N) / 8`` words,
-``adj`` at 0), the detector sees one continuous stream and reports each P1
-once, even one that straddles two windows. A window whose P1 metric has not
+``Ng + N`` resampled samples of the symbol. On such a symbol the guard error
+and the pilot estimates are reported but left out of the loops, so if you
+issue a channel's acquisition descriptors back to back (restart on the first,
+sample address advanced by ``(Ng + N) / 8`` words, ``adj`` at 0), the
+detector sees one continuous stream and reports each P1 once, even one that
+straddles two windows. A window whose P1 metric has not
 fallen by its end leaves the report to the next window, which then gives a
 position up to a few tens of samples after the peak. A P1 held in this way is
 not reported if the channel's next descriptor does not continue the stream.

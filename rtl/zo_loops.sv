@@ -127,6 +127,8 @@ module zo_loops (
   assign load_offset = load_clear ? 17'd0 : 17'($signed(entry_offset[ctx_chan]));
   assign adj_samples = {{6{ctx_adj[7]}}, ctx_adj, 3'b000};
 
+  // Leave the pilot terms out after a window move and on acquisition
+  // windows, where the pilot comparison is not usable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_offset   <= '0;
@@ -139,7 +141,7 @@ module zo_loops (
       ld_offset   <= load_offset - adj_samples;
       ld_freq     <= load_clear ? 32'd0 : entry_freq[ctx_chan];
       ld_delta    <= load_clear ? 24'd0 : entry_delta[ctx_chan];
-      hold        <= !load_clear && entry_jump[ctx_chan];
+      hold        <= (!load_clear && entry_jump[ctx_chan]) || sym_acq;
       pending     <= load_clear ? 2'b00 : entry_pending[ctx_chan];
       st_restored <= !load_clear;
     end

@@ -173,10 +173,12 @@ width. ``N = 1024 << size`` and ``log2 N = 10 + size``.
    +-1.19 samples a symbol, so the loop follows a sampling clock offset ``e``
    only while ``|e| x (Ng + N)`` stays below that, which is about 36 ppm at
    32K with guard 1/128.
-#. Hold. When the loaded jump bit is set, the previous symbol's window moved
-   by a whole number of samples, so the pilot comparison is not usable. The
-   ferr and drift terms are then left out of F' and D', and ferr and drift
-   are still reported.
+#. Hold. The pilot comparison is not usable when the loaded jump bit is set,
+   because the previous symbol's window moved by a whole number of samples,
+   and on a symbol with ``sym_acq``, because an acquisition window is not
+   aligned with the signal's symbols. The ferr and drift terms are then left
+   out of F' and D'. ferr and drift are still reported, and the P1 term p
+   still enters F'.
 
 Every wide addition is split into a low and a high half in consecutive
 cycles, with the carry registered between them, so the update takes 168
@@ -200,8 +202,9 @@ The status outputs are ``st_terr = terr``, ``st_ferr = ferr``,
 the loaded entry was valid and ``sym_restart`` was 0. ``ctx_save`` writes O',
 F', D', the jump bit, the pending direction and valid = 1 for ``ctx_chan``.
 On a symbol with ``sym_acq`` the guard error is reported but its direction
-counts as none, so the window is never moved by a guard correction and the
-next acquisition window of the channel starts where this one ended.
+counts as none, and D is held (step 6). The window is therefore never moved
+by a guard correction, and while D is 0, as it is after a restart, the next
+acquisition window of the channel starts where this one ended.
 
 CORDIC
 ------

@@ -115,8 +115,10 @@ def update(ctx, inputs, cfg):
         ferr = _wrap(_rhe(angle_sum, 4), 16)
         drift = _wrap(_rhe(_wrap(angle_b - angle_a, ANGLE_BITS), 8), 12)
 
+    # pilot terms left out after a window move and on acquisition windows
+    hold = shadow["jump"] or inputs["acq"]
+
     # frequency word
-    hold = shadow["jump"]
     freq_step = 0 if hold else _rhe(ferr << 16, log2n + cfg["gain_f"])
     p1_step = 0
     if inputs["p1_found"]:
