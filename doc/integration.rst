@@ -233,8 +233,8 @@ and out, and drives or loads a pin with at most 4 fF of wire.
 * A read must return the data of every write taken before the read request, on
   either port. The block writes intermediate data for sizes above 4K and reads
   it back soon after, and it relies on this rule for every word.
-* Keep the samples of a symbol, from ``N + Ng`` samples before its start to
-  ``Ng + N + 192`` samples after it, unchanged from the descriptor until its
+* Keep the samples of a symbol, from ``N + Ng + 1`` samples before its start
+  to ``Ng + N + 192`` samples after it, unchanged from the descriptor until its
   status word. Keep a channel's carriers unchanged until the status word of that
   channel's next symbol, because the block reads the previous symbol's pilots.
 * After a core reset, responses to reads issued before the reset may still

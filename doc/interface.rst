@@ -137,7 +137,7 @@ The block relies on these rules of the memory side:
   request's tag, at most 64 cycles after the edge that takes the request.
 * A read returns the data of every write taken before the read request, on
   either port.
-* The samples from ``8 x (sample - adj) + offset - N - Ng`` to
+* The samples from ``8 x (sample - adj) + offset - N - Ng - 1`` to
   ``8 x (sample - adj) + offset + Ng + N + 192`` are in memory when the
   descriptor is issued and stay unchanged until its status word is taken.
 * A channel's carriers stay unchanged until the status word of that channel's

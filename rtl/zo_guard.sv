@@ -230,10 +230,18 @@ module zo_guard
     end
   end
 
-  // Round half up to the lag correction k, then form N + k and Ng + N + k
+  // Round half up to the lag correction k, clamped to one sample, then form
+  // N + k and Ng + N + k. The clamp leaves only the sign to find, so
+  // delta_steps >= 1 gives +1 and delta_steps <= -2 gives -1.
   always_ff @(posedge clk) begin
     if (setup[0]) begin
-      correction <= {delta_steps[15], delta_steps[15:1]} + 16'(delta_steps[0]);
+      if (!delta_steps[15] && delta_steps != 16'd0) begin
+        correction <= 16'd1;
+      end else if (delta_steps[15] && delta_steps != 16'hFFFF) begin
+        correction <= 16'hFFFF;
+      end else begin
+        correction <= 16'd0;
+      end
     end
   end
 

@@ -56,23 +56,29 @@ the unit takes its lag from it:
 .. code-block:: text
 
    s = floor(delta / 2**(13 - sym_size))
-   k = floor(s / 2) + (s mod 2)
+   k = min(1, max(-1, floor(s / 2) + (s mod 2)))
    L = N + k
 
 ``k`` is ``N x delta / 2**24`` rounded to the nearest integer, with halves
-rounded up. ``delta`` is sampled from ``ld_delta`` at ``sym_start``, as the
-resampler samples it, and ``k``, ``L`` and ``Ng + L`` are registered in the
-setup cycles before ``gs_start``. With ``delta = 0``, ``L = N``.
+rounded up, and clamped to one sample either way. ``delta`` is sampled from
+``ld_delta`` at ``sym_start``, as the resampler samples it, and ``k``, ``L``
+and ``Ng + L`` are registered in the setup cycles before ``gs_start``. With
+``delta = 0``, ``L = N``.
 
-Within the tracking range of the loops, ``|e| x (Ng + N)`` below about 1.19
-samples, ``|k| <= 1`` and the lag is at most half a sample from
-``N (1 + e)``. That residual adds little to the spread of ``g_err`` that the
-data's own self-noise gives at 0 ppm.
+The clamp costs nothing on a signal that the loops can follow. They track a
+sampling clock offset ``e`` only while ``|e| x (Ng + N)`` stays below about
+1.19 samples a symbol (:doc:`control`, Step deviation), so ``N |e| < 1.19``
+and the lag correction of any tracked offset is at most one sample. Within
+that range the lag is at most about half a sample from ``N (1 + e)``, which
+adds little to the spread of ``g_err`` that the data's own self-noise gives
+at 0 ppm. The clamp bounds the samples that the correlator reads, so the
+range that :doc:`../interface` asks the memory side to keep holds for every
+``delta``.
 
 The lag is only as good as ``delta``. Because ``k`` scales ``delta`` by ``N``,
 a step that the loops estimated on short symbols carries its error into a
 longer symbol multiplied by the ratio of the sizes. A step of -52.9 ppm left
-by two 1K symbols gives ``k = -2`` on a following 32K symbol, and with no real
+by two 1K symbols gives ``k = -1`` on a following 32K symbol, and with no real
 offset that symbol's peak is lost. After a channel moves to a larger FFT
 size, its first symbols can therefore report a wrong ``terr`` until the
 pilots of the new size have corrected the step. A descriptor with

@@ -16,9 +16,12 @@ def empty_context():
 
 
 def lag_correction(size, delta):
-    """k = N x delta / 2**24 rounded half up, delta in 2**-24 input samples."""
+    """k = N x delta / 2**24 rounded half up and clamped to [-1, 1].
+
+    delta is in 2**-24 input samples.
+    """
     steps = int(delta) >> (13 - size)
-    return (steps >> 1) + (steps & 1)
+    return max(-1, min(1, (steps >> 1) + (steps & 1)))
 
 
 def lag(size, delta):
