@@ -15,8 +15,9 @@ Symbol phases
 
 #. ``zo_seq`` accepts a descriptor and pulses ``ctx_load`` with ``ctx_chan``.
    Each unit copies its bank entry for that channel into its shadow registers
-   on the next edge. ``zo_loops`` drives ``ld_offset``, ``ld_freq`` and
-   ``ld_delta`` from its registers one cycle after ``ctx_load``.
+   on the next edge. ``zo_loops`` drives ``ld_offset``, ``ld_freq``,
+   ``ld_delta`` and ``ld_dsize`` from its registers one cycle after
+   ``ctx_load``.
 #. Two cycles later ``zo_seq`` pulses ``sym_start``. The symbol parameters
    (``sym_*``) are registered when the descriptor is accepted, one cycle
    before ``ctx_load``, and hold until the status word has gone. Only
@@ -126,6 +127,7 @@ port, without changing this page.
      output logic [16:0] ld_offset,
      output logic [31:0] ld_freq,
      output logic [23:0] ld_delta,
+     output logic [2:0]  ld_dsize,         // size code of the symbol that last set ld_delta
      input  logic        loops_start,
      output logic        loops_done,
      input  logic [15:0] rs_adv,           // input samples advanced over Ng + N outputs
@@ -249,6 +251,7 @@ port, without changing this page.
      input  logic [2:0]  sym_size,
      input  logic [13:0] sym_guard_len,
      input  logic [23:0] ld_delta,         // step deviation, from zo_loops
+     input  logic [2:0]  ld_dsize,         // its size code, from zo_loops
      output logic        gs_start,
      output logic [22:0] gs_addr0, gs_addr1, gs_addr2, gs_addr3,
      output logic [15:0] gs_count,
@@ -397,7 +400,7 @@ module                 functions
 ``derot``              ``run(samples12, ctx, n_save) -> (out16, ctx)``
 ``resamp``             ``run(in16, ctx, n_out) -> (out16, adv, ctx)``
 ``p1``                 ``run(rs16, base, ctx, thresh, channel, restart) -> (found, pos, corr, ctx)``
-``guard``              ``run(memory, base, size, ng, restart, ctx) -> (valid, err, metric, ctx)``
+``guard``              ``run(memory, base, size, ng, restart, ctx, delta, dsize) -> (valid, err, metric, ctx)``
 ``fft``                ``run(x16, size, shift1, shift2) -> (carriers16, sat_count)``
 ``pilot``              ``run(cur16, prev16, positions) -> (valid, a, b)``
 ``loops``              ``update(ctx, inputs, cfg) -> (ctx, status_fields)``

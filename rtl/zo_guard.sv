@@ -15,6 +15,7 @@ module zo_guard
   input  logic [2:0]  sym_size,
   input  logic [13:0] sym_guard_len,
   input  logic [23:0] ld_delta,
+  input  logic [2:0]  ld_dsize,
   output logic        gs_start,
   output logic [22:0] gs_addr0,
   output logic [22:0] gs_addr1,
@@ -70,6 +71,7 @@ module zo_guard
   logic [15:0] count;
   logic        sum_init;
 
+  logic [2:0]         lag_size;
   logic [15:0]        delta_steps;
   logic [15:0]        correction;
   logic [15:0]        lag;
@@ -216,10 +218,18 @@ module zo_guard
     end
   end
 
-  // Scale the step deviation to N x delta / 2**23 samples
+  // Take the smaller of this symbol's size and the size whose pilots set
+  // delta, because a step measured on short symbols is not precise enough
+  // for a longer one. Register it in the cycle before sym_start, in which
+  // ld_dsize is already valid.
+  always_ff @(posedge clk) begin
+    lag_size <= (ld_dsize < sym_size) ? ld_dsize : sym_size;
+  end
+
+  // Scale the step deviation to (1024 << lag_size) x delta / 2**23 samples
   always_ff @(posedge clk) begin
     if (sym_start) begin
-      case (sym_size)
+      case (lag_size)
         3'd0:    delta_steps <= {{5{ld_delta[23]}}, ld_delta[23:13]};
         3'd1:    delta_steps <= {{4{ld_delta[23]}}, ld_delta[23:12]};
         3'd2:    delta_steps <= {{3{ld_delta[23]}}, ld_delta[23:11]};

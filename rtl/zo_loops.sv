@@ -15,6 +15,7 @@ module zo_loops (
   output logic [16:0] ld_offset,
   output logic [31:0] ld_freq,
   output logic [23:0] ld_delta,
+  output logic [2:0]  ld_dsize,
   input  logic        loops_start,
   output logic        loops_done,
   input  logic [15:0] rs_adv,
@@ -67,6 +68,7 @@ module zo_loops (
   logic [15:0] offset_new;
   logic [31:0] freq_new;
   logic [23:0] delta_new;
+  logic [2:0]  dsize_new;
 
   // context bank valid bits
   logic [7:0]  entry_valid;
@@ -75,6 +77,7 @@ module zo_loops (
   logic [15:0] entry_offset [8];
   logic [31:0] entry_freq   [8];
   logic [23:0] entry_delta  [8];
+  logic [2:0]  entry_dsize  [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,6 +95,7 @@ module zo_loops (
     logic [15:0] offset_q;
     logic [31:0] freq_q;
     logic [23:0] delta_q;
+    logic [2:0]  dsize_q;
 
     zo_clock_gate u_gate (
       .clk         (clk),
@@ -107,6 +111,7 @@ module zo_loops (
       offset_q  <= offset_new;
       freq_q    <= freq_new;
       delta_q   <= delta_new;
+      dsize_q   <= dsize_new;
     end
 
     assign entry_jump[k]    = jump_q;
@@ -114,6 +119,7 @@ module zo_loops (
     assign entry_offset[k]  = offset_q;
     assign entry_freq[k]    = freq_q;
     assign entry_delta[k]   = delta_q;
+    assign entry_dsize[k]   = dsize_q;
   end
 
   // load shadow registers
@@ -134,6 +140,7 @@ module zo_loops (
       ld_offset   <= '0;
       ld_freq     <= '0;
       ld_delta    <= '0;
+      ld_dsize    <= '0;
       hold        <= 1'b0;
       pending     <= '0;
       st_restored <= 1'b0;
@@ -141,6 +148,7 @@ module zo_loops (
       ld_offset   <= load_offset - adj_samples;
       ld_freq     <= load_clear ? 32'd0 : entry_freq[ctx_chan];
       ld_delta    <= load_clear ? 24'd0 : entry_delta[ctx_chan];
+      ld_dsize    <= load_clear ? 3'd0 : entry_dsize[ctx_chan];
       hold        <= (!load_clear && entry_jump[ctx_chan]) || sym_acq;
       pending     <= load_clear ? 2'b00 : entry_pending[ctx_chan];
       st_restored <= !load_clear;
@@ -182,6 +190,8 @@ module zo_loops (
       symbol_length <= (16'd1024 << sym_size) | {2'b00, sym_guard_len};
       jump_new      <= apply;
       pending_new   <= apply ? 2'b00 : {early, late};
+      // record the size whose pilots set D
+      dsize_new     <= (pl_valid && !hold) ? sym_size : ld_dsize;
     end
   end
 

@@ -132,6 +132,7 @@ module zurna_ofe #(
   logic [16:0] ld_offset;
   logic [31:0] ld_freq;
   logic [23:0] ld_delta;
+  logic [2:0]  ld_dsize;
 
   // main stream
   logic        ms_start;
@@ -368,6 +369,7 @@ module zurna_ofe #(
     .ld_offset     (ld_offset),
     .ld_freq       (ld_freq),
     .ld_delta      (ld_delta),
+    .ld_dsize      (ld_dsize),
     .loops_start   (loops_start),
     .loops_done    (loops_done),
     .rs_adv        (rs_adv),
@@ -535,6 +537,7 @@ module zurna_ofe #(
     .sym_size        (sym_size),
     .sym_guard_len   (sym_guard_len),
     .ld_delta        (ld_delta),
+    .ld_dsize        (ld_dsize),
     .gs_start        (gs_start),
     .gs_addr0        (gs_addr0),
     .gs_addr1        (gs_addr1),

@@ -119,8 +119,8 @@ Loop update
 
 ``zo_loops`` keeps one context entry per channel. At ``ctx_load`` it copies
 the entry for ``ctx_chan`` into its shadow registers and drives them on
-``ld_offset``, ``ld_freq`` and ``ld_delta`` from the next cycle until
-``ctx_save``. An entry that has not been written since reset, or a symbol
+``ld_offset``, ``ld_freq``, ``ld_delta`` and ``ld_dsize`` from the next cycle
+until ``ctx_save``. An entry that has not been written since reset, or a symbol
 with ``sym_restart`` set, loads as zero.
 
 =========  =====  =============================================================
@@ -131,6 +131,7 @@ offset     16     timing offset O in samples, signed
 freq       32     frequency word F, NCO phase increment per sample,
                   2^32 is one turn, signed
 delta      24     resampler step deviation D, step = 1 + D / 2^24, signed
+dsize      3      size code of the symbol whose drift term last entered D
 jump       1      the last update moved O by a guard correction
 pending    2      direction of the last guard error outside the lock range
                   (late, early, or none)
@@ -201,6 +202,10 @@ The status outputs are ``st_terr = terr``, ``st_ferr = ferr``,
 ``st_flock = pl_valid and |ferr| < 256`` and ``st_restored``, which is 1 when
 the loaded entry was valid and ``sym_restart`` was 0. ``ctx_save`` writes O',
 F', D', the jump bit, the pending direction and valid = 1 for ``ctx_chan``.
+dsize becomes the symbol's size code when ``pl_valid`` is 1 and the pilot
+terms are not held (step 6), and keeps its loaded value otherwise.
+``zo_guard`` forms its lag correction at the smaller of this size and the
+symbol's own (:doc:`guard_pilot`, Lag).
 On a symbol with ``sym_acq`` the guard error is reported but its direction
 counts as none, and D is held (step 6). The window is therefore never moved
 by a guard correction, and while D is 0, as it is after a restart, the next
@@ -246,7 +251,7 @@ integer.
 Context bank
 ------------
 
-Each channel's O, F, D, jump and pending fields sit behind their own
+Each channel's O, F, D, dsize, jump and pending fields sit behind their own
 ``zo_clock_gate``, enabled by ``ctx_save`` for that channel. These fields have
 no reset, because the valid bits, which are ordinary flops with reset, mask
 them at load. No bank output reaches a register other than the shadow

@@ -55,39 +55,44 @@ the unit takes its lag from it:
 
 .. code-block:: text
 
-   s = floor(delta / 2**(13 - sym_size))
+   m = min(sym_size, dsize)
+   s = floor(delta / 2**(13 - m))
    k = min(1, max(-1, floor(s / 2) + (s mod 2)))
    L = N + k
 
-``k`` is ``N x delta / 2**24`` rounded to the nearest integer, with halves
-rounded up, and clamped to one sample either way. ``delta`` is sampled from
-``ld_delta`` at ``sym_start``, as the resampler samples it, and ``k``, ``L``
-and ``Ng + L`` are registered in the setup cycles before ``gs_start``. With
-``delta = 0``, ``L = N``.
+``dsize`` (``ld_dsize``) is the size code of the symbol whose drift term last
+entered ``delta`` (:doc:`control`). ``k`` is ``(1024 << m) x delta / 2**24``
+rounded to the nearest integer, with halves rounded up, and clamped to one
+sample either way. ``delta`` is sampled from ``ld_delta`` at ``sym_start``, as
+the resampler samples it, ``m`` is registered one cycle earlier, and ``k``,
+``L`` and ``Ng + L`` are registered in the setup cycles before ``gs_start``.
+With ``delta = 0``, ``L = N``.
+
+``delta`` is only as precise as the symbols whose pilots set it, so the unit
+never multiplies a step measured on small symbols up to a larger size. An
+error of 256 units in ``delta`` is half a sample of lag at 32K, 32 times what
+it is at 1K, and at 32K one sample of lag error leaves little guard
+correlation. After a channel moves to a larger size without a restart,
+``k`` is therefore formed at the old size until the drift term of a symbol of
+the new size has entered ``delta``. Because the pilots compare only symbols
+of one size, that happens at the end of the second symbol of the new size at
+the earliest.
 
 The clamp costs nothing on a signal that the loops can follow. They track a
 sampling clock offset ``e`` only while ``|e| x (Ng + N)`` stays below about
 1.19 samples a symbol (:doc:`control`, Step deviation), so ``N |e| < 1.19``
-and the lag correction of any tracked offset is at most one sample. Within
-that range the lag is at most about half a sample from ``N (1 + e)``, which
-adds little to the spread of ``g_err`` that the data's own self-noise gives
-at 0 ppm. The clamp bounds the samples that the correlator reads, so the
-range that :doc:`../interface` asks the memory side to keep holds for every
-``delta``.
-
-The lag is only as good as ``delta``. Because ``k`` scales ``delta`` by ``N``,
-a step that the loops estimated on short symbols carries its error into a
-longer symbol multiplied by the ratio of the sizes. A step of -52.9 ppm left
-by two 1K symbols gives ``k = -1`` on a following 32K symbol, and with no real
-offset that symbol's peak is lost. After a channel moves to a larger FFT
-size, its first symbols can therefore report a wrong ``terr`` until the
-pilots of the new size have corrected the step. A descriptor with
-``restart`` set clears the step together with the rest of the loops.
+and the lag correction of any tracked offset is at most one sample. Once
+``dsize`` equals the symbol's size, the lag is then at most half a sample from
+``N (1 + e)``, which adds little to the spread of ``g_err`` that the data's
+own self-noise gives at 0 ppm. The clamp also bounds the samples that the
+correlator reads, so the range that :doc:`../interface` asks the memory side
+to keep holds for every ``delta``.
 
 ``tests/unit/guard`` places symbols of OFDM with boosted continual pilots at
-40 dB SNR at their true starts, sets ``delta`` to ``e x 2**24`` and requires
-``|g_err| <= 16`` on every symbol. It runs 4K guard 1/32 at 0, +122, +250 and
--250 ppm and 32K guard 1/128 at 0 and +30 ppm.
+40 dB SNR at their true starts, sets ``delta`` to ``e x 2**24`` and ``dsize``
+to the symbol's size, and requires ``|g_err| <= 16`` on every symbol. It runs
+4K guard 1/32 at 0, +122, +250 and -250 ppm and 32K guard 1/128 at 0 and
++30 ppm.
 
 Formats
 ~~~~~~~
@@ -317,11 +322,12 @@ Reference models
 ==============================  ==================================================
 function                        returns
 ==============================  ==================================================
-``guard.run``                   ``(valid, err, metric, ctx)`` for
-                                ``(memory, base, size, ng, restart, ctx, delta)``
+``guard.run``                   ``(valid, err, metric, ctx)`` for ``(memory,
+                                base, size, ng, restart, ctx, delta, dsize)``
 ``guard.plan``                  first position, position count and restore flag
-                                for ``(base, size, ng, delta, restart, ctx)``
-``guard.lag``                   ``L`` for ``(size, delta)``
+                                for ``(base, size, ng, delta, dsize, restart,
+                                ctx)``
+``guard.lag``                   ``L`` for ``(size, delta, dsize)``
 ``pilot.run``                   ``(valid, a, b)`` for ``(cur16, prev16, positions)``
 ``pilot.size_positions``        indices of one size for
                                 ``(table, cp_base, cp_count, size)``

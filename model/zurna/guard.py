@@ -15,18 +15,19 @@ def empty_context():
     return {"valid": False, "sum": (0, 0), "end": 0, "n": 0, "ng": 0, "correction": 0}
 
 
-def lag_correction(size, delta):
-    """k = N x delta / 2**24 rounded half up and clamped to [-1, 1].
+def lag_correction(size, delta, dsize):
+    """k = (1024 << min(size, dsize)) x delta / 2**24 rounded half up, clamped to [-1, 1].
 
-    delta is in 2**-24 input samples.
+    delta is in 2**-24 input samples, and dsize is the size code of the
+    symbols whose pilots set it.
     """
-    steps = int(delta) >> (13 - size)
+    steps = int(delta) >> (13 - min(size, dsize))
     return max(-1, min(1, (steps >> 1) + (steps & 1)))
 
 
-def lag(size, delta):
+def lag(size, delta, dsize):
     """Correlation lag N + k in samples."""
-    return (1024 << size) + lag_correction(size, delta)
+    return (1024 << size) + lag_correction(size, delta, dsize)
 
 
 def round_samples(raw12):
@@ -57,7 +58,7 @@ def conjugate_product(a, b):
     return np.stack([re, im], axis=1)
 
 
-def plan(base, size, ng, delta, restart, ctx):
+def plan(base, size, ng, delta, dsize, restart, ctx):
     """First correlation position, position count and restore decision."""
     n = 1024 << size
     span = ng + n
@@ -68,7 +69,7 @@ def plan(base, size, ng, delta, restart, ctx):
         and not restart
         and int(ctx["n"]) == n
         and int(ctx["ng"]) == ng
-        and int(ctx["correction"]) == lag_correction(size, delta)
+        and int(ctx["correction"]) == lag_correction(size, delta, dsize)
         and distance <= span - GUARD_TAIL - 1
     )
     skip = distance if restore else 0
@@ -83,17 +84,17 @@ def stream_addresses(first, ng, lag_samples):
     return [first & mask, (first - lag_samples) & mask, (first - ng) & mask, (first - ng - lag_samples) & mask]
 
 
-def run(memory, base, size, ng, restart, ctx, delta):
+def run(memory, base, size, ng, restart, ctx, delta, dsize):
     """Correlate one symbol and search its peak.
 
     Returns (valid, err, metric, ctx). err is the peak position minus the
     expected peak base + Ng + N - 1, in samples, and metric is
     |Re P| + |Im P| at the peak. delta is the resampler step deviation
-    loaded for the symbol.
+    loaded for the symbol, and dsize the size code loaded with it.
     """
     n = 1024 << size
-    lag_samples = lag(size, delta)
-    first, count, restore = plan(base, size, ng, delta, restart, ctx)
+    lag_samples = lag(size, delta, dsize)
+    first, count, restore = plan(base, size, ng, delta, dsize, restart, ctx)
     positions = first + np.arange(count, dtype=np.int64)
 
     # Products entering and leaving the window

@@ -66,6 +66,7 @@ def load(ctx, adj, restart):
         "offset": offset - 8 * adj,
         "freq": 0 if clear else ctx["freq"],
         "delta": 0 if clear else ctx["delta"],
+        "dsize": 0 if clear else ctx["dsize"],
         "jump": False if clear else ctx["jump"],
         "pending": 0 if clear else ctx["pending"],
         "restored": not clear,
@@ -73,7 +74,7 @@ def load(ctx, adj, restart):
 
 
 def new_context():
-    return {"valid": False, "offset": 0, "freq": 0, "delta": 0, "jump": False, "pending": 0}
+    return {"valid": False, "offset": 0, "freq": 0, "delta": 0, "dsize": 0, "jump": False, "pending": 0}
 
 
 def direction(terr):
@@ -88,7 +89,7 @@ def direction(terr):
 def update(ctx, inputs, cfg):
     """Update one channel's loops after a symbol.
 
-    ctx holds valid, offset, freq, delta, jump and pending. inputs holds adj, restart,
+    ctx holds valid, offset, freq, delta, dsize, jump and pending. inputs holds adj, restart,
     size, ng, rs_adv, g_valid, g_err, acq, p1_found, p1_corr (i, q), pl_valid,
     pl_a and pl_b (i, q). cfg holds gain_t and gain_f.
     """
@@ -136,6 +137,7 @@ def update(ctx, inputs, cfg):
         "offset": offset,
         "freq": freq,
         "delta": delta,
+        "dsize": size if inputs["pl_valid"] and not hold else shadow["dsize"],
         "jump": apply,
         "pending": 0 if apply else terr_direction,
     }

@@ -153,7 +153,7 @@ def run_symbol(memory, fields, cfg, state, trace=None):
 
     # guard correlation on the raw samples
     g_valid, g_err, _, state["guard"][chan] = guard.run(memory.samples, base, size, ng, fields["restart"],
-                                                        state["guard"][chan], shadow["delta"])
+                                                        state["guard"][chan], shadow["delta"], shadow["dsize"])
 
     # pilots against the previous symbol's carriers, read before this symbol's writes
     positions = cp_positions(cfg, size)

@@ -15,6 +15,7 @@ module zo_loops_tb;
   logic [16:0] ld_offset;
   logic [31:0] ld_freq;
   logic [23:0] ld_delta;
+  logic [2:0]  ld_dsize;
   logic        loops_start = 1'b0;
   logic        loops_done;
   logic [15:0] rs_adv = '0;
@@ -54,6 +55,7 @@ module zo_loops_tb;
     .ld_offset     (ld_offset),
     .ld_freq       (ld_freq),
     .ld_delta      (ld_delta),
+    .ld_dsize      (ld_dsize),
     .loops_start   (loops_start),
     .loops_done    (loops_done),
     .rs_adv        (rs_adv),

@@ -18,6 +18,7 @@ module tb_guard;
   logic [2:0]  sym_size = '0;
   logic [13:0] sym_guard_len = '0;
   logic [23:0] ld_delta = '0;
+  logic [2:0]  ld_dsize = '0;
   logic        gs_start;
   logic [22:0] gs_addr0;
   logic [22:0] gs_addr1;
@@ -58,6 +59,7 @@ module tb_guard;
     .sym_size        (sym_size),
     .sym_guard_len   (sym_guard_len),
     .ld_delta        (ld_delta),
+    .ld_dsize        (ld_dsize),
     .gs_start        (gs_start),
     .gs_addr0        (gs_addr0),
     .gs_addr1        (gs_addr1),
@@ -156,6 +158,7 @@ module tb_guard;
     sym_restart = restart;
     sym_sample_base = 23'h7FFFFF;
     ld_delta = ~delta;
+    ld_dsize = ~size;
     @(negedge clk);
     ctx_load = 1'b1;
     ctx_chan = chan;
@@ -163,12 +166,14 @@ module tb_guard;
     ctx_load = 1'b0;
     ctx_chan = 3'(~chan);
     ld_delta = delta;
+    ld_dsize = size;
     @(negedge clk);
     sym_start = 1'b1;
     sym_sample_base = base;
     @(negedge clk);
     sym_start = 1'b0;
     ld_delta = ~delta;
+    ld_dsize = ~size;
     if (g_done) begin
       $display("tb_guard: ERROR g_done still high after sym_start");
       errors++;

@@ -144,7 +144,7 @@ def main():
     for name, chan, region, index, offset, size, ng, restart, delta in plan:
         ctx = contexts[chan]
         span = ng + (1024 << size)
-        lag = guard.lag(size, delta)
+        lag = guard.lag(size, delta, size)
         if isinstance(offset, int) and region is None:
             base = offset
         elif offset == "limit":
@@ -155,8 +155,8 @@ def main():
             base = 0x10000 + 1500
         else:
             base = true_start(region, index) + offset
-        first, count, restore = guard.plan(base, size, ng, delta, restart, ctx)
-        valid, err, metric, contexts[chan] = guard.run(memory, base, size, ng, restart, ctx, delta)
+        first, count, restore = guard.plan(base, size, ng, delta, size, restart, ctx)
+        valid, err, metric, contexts[chan] = guard.run(memory, base, size, ng, restart, ctx, delta, size)
         assert base - ng - lag >= 0 and first + count <= MEMORY_SAMPLES
         print(f"vectors: {name:28s} chan {chan} base {base:6d} lag {lag:5d} restore {int(restore)} "
               f"count {count:5d} err {err:4d} metric {metric}")

@@ -306,18 +306,15 @@ Open:
   alone (36.86 mW in r25; 37.25 mW in r26 without the addition, by
   subtraction of the 24.0 mW). Which of the two figures that target
   applies to is not stated by the specification; both are given here
-- weaknesses of the release 1.2 mends, found in their tests: the guard
-  lag scales the step deviation by N, so a step learned on 1K symbols and
-  carried to a 32K symbol of the same channel without a restart can move
-  the correlation off its peak (the `sizes` case's 32K symbol after two 1K
-  symbols now reports terr 125, and 2 before); a P1 whose metric has not
-  fallen by the end of a window is left to the next window and is lost if
-  the channel's next descriptor does not continue the stream, and such a
-  report comes up to 21 samples after the peak (44 at the highest noise
-  simulated); the rule that reports a P1 once rests on simulation of 1,600
-  placements at four noise levels, not on a proof; P1_POSITION is one
-  register for all channels, so you read it before the next acquisition
-  symbol ends; core register writes take two more wait states
+- weaknesses of the release 1.2 mends, found in their tests: a P1 whose
+  metric has not fallen by the end of a window is left to the next window
+  and is lost if the channel's next descriptor does not continue the
+  stream, and such a report comes up to 21 samples after the peak (44 at
+  the highest noise simulated); the rule that reports a P1 once rests on
+  simulation of 1,600 placements at four noise levels, not on a proof;
+  P1_POSITION is one register for all channels, so you read it before the
+  next acquisition symbol ends; core register writes take two more wait
+  states
 - flock is 1 with ferr 0 on a symbol whose CP table is empty (count 0),
   seen in the `acquisition` case; noted, not changed
 - the SRAM clock gates' saving rests mostly on the kit's fakeram view,
