@@ -264,10 +264,12 @@ testbench          checks
                    a status word offered, ENABLE cleared in mid symbol, with
                    behavioural units of random latency
 ``zo_cordic_tb``   2,015 angles against ``loops.cordic_angle``
-``zo_loops_tb``    1,208 loads and updates against ``loops.load`` and
+``zo_loops_tb``    1,307 loads and updates against ``loops.load`` and
                    ``loops.update``, with restarts, adjustments, saturation of O
                    and D and every gain, and with the symbol results changed
-                   in every cycle after ``loops_start``
+                   in every cycle after ``loops_start``; 98 directed loads
+                   against the O, F and D that this page gives, among them
+                   acquisition symbols with pilots and P1 reports
 =================  ============================================================
 
 End-to-end cases

@@ -8,11 +8,19 @@ BUILD=${UNIT_BUILD:-$ROOT/build/unit}/control
 mkdir -p "$BUILD"
 cd "$ROOT"
 
-# make the loop vectors from the model
+# Make the loop vectors from the model, and go on to the RTL when only the
+# model's directed loads differ from the specification (exit code 2)
 echo "control: vectors"
-python3 "$HERE/make_vectors.py" --out "$BUILD/vectors" || { echo "control: FAIL (vectors)"; exit 1; }
-
 status=0
+python3 "$HERE/make_vectors.py" --out "$BUILD/vectors"
+rc=$?
+if [ $rc -eq 2 ]; then
+  status=1
+elif [ $rc -ne 0 ]; then
+  echo "control: FAIL (vectors)"
+  exit 1
+fi
+
 for bench in zo_seq_tb zo_cordic_tb zo_loops_tb; do
   echo "control: build $bench"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl \

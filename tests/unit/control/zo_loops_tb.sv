@@ -81,6 +81,17 @@ module zo_loops_tb;
   int    file;
   int    count;
   int    errors = 0;
+  int    spec_misses = 0;
+
+  // loads that the specification fixes
+  int          spec_file;
+  int          spec_count;
+  int          spec_next = 0;
+  logic [31:0] s_index;
+  logic [16:0] s_offset;
+  logic [31:0] s_freq;
+  logic [23:0] s_delta;
+  string       s_reason;
   int    latency;
   int    worst_latency = 0;
 
@@ -123,6 +134,23 @@ module zo_loops_tb;
     end
   endtask
 
+  // Hold the load to the specification, not only to the model
+  task automatic check_spec(int n);
+    if (spec_next >= spec_count || n != int'(s_index)) begin
+      return;
+    end
+    if (ld_offset !== s_offset || ld_freq !== s_freq || ld_delta !== s_delta) begin
+      spec_misses++;
+      $display("loops: vector %0d channel %0d (%s) loads O %0d F %0d D %0d, the specification gives O %0d F %0d D %0d",
+               n, ctx_chan, s_reason, $signed(ld_offset), $signed(ld_freq), $signed(ld_delta),
+               $signed(s_offset), $signed(s_freq), $signed(s_delta));
+    end
+    spec_next++;
+    if (spec_next < spec_count) begin
+      void'($fscanf(spec_file, "%h %h %h %h %s\n", s_index, s_offset, s_freq, s_delta, s_reason));
+    end
+  endtask
+
   // Change the symbol results after loops_start, which the unit must have
   // captured by then.
   task automatic scramble_results();
@@ -145,6 +173,11 @@ module zo_loops_tb;
     end
     file = $fopen({path, "/loops.txt"}, "r");
     void'($fscanf(file, "%d\n", count));
+    spec_file = $fopen({path, "/loads.txt"}, "r");
+    void'($fscanf(spec_file, "%d\n", spec_count));
+    if (spec_count > 0) begin
+      void'($fscanf(spec_file, "%h %h %h %h %s\n", s_index, s_offset, s_freq, s_delta, s_reason));
+    end
     repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     @(negedge clk);
@@ -172,6 +205,7 @@ module zo_loops_tb;
       check("ld_offset", n, 32'(ld_offset), 32'(e_offset));
       check("ld_freq", n, ld_freq, e_freq);
       check("ld_delta", n, 32'(ld_delta), 32'(e_delta));
+      check_spec(n);
 
       // symbol results from the other units
       rs_adv    <= v_adv;
@@ -216,7 +250,12 @@ module zo_loops_tb;
       end
     end
     $display("loops: %0d updates, %0d cycles from loops_start to loops_done, %0d mismatches", count, worst_latency, errors);
-    if (errors == 0) begin
+    $display("loops: %0d of %0d loads fixed by the specification differ from it", spec_misses, spec_next);
+    if (spec_next != spec_count) begin
+      $display("loops: only %0d of %0d loads fixed by the specification were reached", spec_next, spec_count);
+      spec_misses++;
+    end
+    if (errors == 0 && spec_misses == 0) begin
       $display("LOOPS PASS");
     end else begin
       $display("LOOPS FAIL");
