@@ -81,7 +81,13 @@ pilots of the new size have corrected the step. A descriptor with
 ``tests/unit/guard`` places symbols of OFDM with boosted continual pilots at
 40 dB SNR at their true starts, sets ``delta`` to ``e x 2**24`` and requires
 ``|g_err| <= 16`` on every symbol. It runs 4K guard 1/32 at 0, +122, +250 and
--250 ppm and 32K guard 1/128 at 0 and +30 ppm.
+-250 ppm and 32K guard 1/128 at 0 and +30 ppm. The same bound holds on four
+streams at 15 dB with no sampling offset, each of four 1K guard 1/4 symbols
+followed without restart by three 32K guard 1/128 symbols, the first two of
+which load a step of -448 to +512 left by the 1K pilots. On every symbol the
+four streams must stay within ``base - N - Ng - 1`` to
+``base + Ng + N + 192``, also under steps of 167 ppm at 32K, +-1,500 ppm at 4K
+and both extreme values of ``delta``.
 
 Formats
 ~~~~~~~

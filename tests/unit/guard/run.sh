@@ -7,12 +7,18 @@ root=$(cd "$here/../../.." && pwd)
 work=${UNIT_BUILD:-$root/build/unit}/guard
 mkdir -p "$work"
 
-# Generate vectors from the model
+# Generate vectors from the model, and go on to the RTL when only the
+# model's results break the stated bounds (exit code 2)
 echo "guard: generating vectors"
-python3 "$here/vectors.py" --out "$work/vectors" || {
+model_ok=1
+rc=0
+python3 "$here/vectors.py" --out "$work/vectors" || rc=$?
+if [ $rc -eq 2 ]; then
+  model_ok=0
+elif [ $rc -ne 0 ]; then
   echo "guard: FAIL (vectors)"
   exit 1
-}
+fi
 
 # Build the testbench
 echo "guard: building the testbench"
@@ -35,7 +41,7 @@ iverilog -g2012 -o "$work/tb_guard.vvp" "$root/rtl/zo_pkg.sv" "$root/rtl/zo_cloc
 vvp -n "$work/tb_guard.vvp" +vectors="$work/vectors" > "$work/run_icarus.log"
 tail -2 "$work/run_icarus.log" | head -1
 
-if grep -q "tb_guard: PASS" "$work/run.log" && grep -q "tb_guard: PASS" "$work/run_icarus.log"; then
+if [ $model_ok -eq 1 ] && grep -q "tb_guard: PASS" "$work/run.log" && grep -q "tb_guard: PASS" "$work/run_icarus.log"; then
   echo "guard: PASS"
 else
   echo "guard: FAIL"

@@ -4,8 +4,11 @@
 
 module tb_guard;
 
-  localparam int MEMORY_SAMPLES = 1 << 19;
-  localparam int MAX_SYMBOLS = 64;
+  localparam int MEMORY_SAMPLES = 1 << 21;
+  localparam int MAX_SYMBOLS = 128;
+  localparam int TERR_BOUND = 16;
+  localparam int RANGE_BEFORE = 1;
+  localparam int RANGE_AFTER = 192;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -18,6 +21,7 @@ module tb_guard;
   logic [2:0]  sym_size = '0;
   logic [13:0] sym_guard_len = '0;
   logic [23:0] ld_delta = '0;
+  logic [2:0]  ld_dsize = '0;
   logic        gs_start;
   logic [22:0] gs_addr0;
   logic [22:0] gs_addr1;
@@ -123,6 +127,26 @@ module tb_guard;
     end
   end
 
+  // Every stream must stay in base - N - Ng - 1 to base + Ng + N + 192
+  task automatic check_range(input int number, input logic [22:0] base, input logic [2:0] size,
+                             input logic [13:0] guard_len);
+    logic [22:0] low;
+    logic [22:0] high;
+    logic [22:0] start [4];
+    logic [22:0] last;
+    low = base - 23'((1024 << size) + guard_len + RANGE_BEFORE);
+    high = base + 23'((1024 << size) + guard_len + RANGE_AFTER);
+    start = '{gs_addr0, gs_addr1, gs_addr2, gs_addr3};
+    for (int k = 0; k < 4; k++) begin
+      last = start[k] + 23'(gs_count) - 23'd1;
+      if (23'(start[k] - low) > 23'(high - low) || 23'(last - low) > 23'(high - low)) begin
+        $display("tb_guard: ERROR symbol %0d stream %0d reads samples %0d to %0d, outside the stated range %0d to %0d (base %0d - N - Ng - 1 to base + Ng + N + 192)",
+                 number, k, start[k], last, low, high, base);
+        errors++;
+      end
+    end
+  endtask
+
   task automatic run_symbol(input int number, input logic [191:0] record);
     logic [2:0]  chan;
     logic [2:0]  size;
@@ -135,6 +159,8 @@ module tb_guard;
     logic [31:0] metric;
     logic [23:0] delta;
     logic [15:0] lag;
+    logic [2:0]  dsize;
+    logic        bounded;
     int          cycles;
 
     chan = record[2:0];
@@ -148,6 +174,8 @@ module tb_guard;
     metric = record[126:95];
     delta = record[151:128];
     lag = record[167:152];
+    dsize = record[170:168];
+    bounded = record[171];
 
     // Accept the descriptor, load the context, start the symbol
     @(negedge clk);
@@ -156,6 +184,7 @@ module tb_guard;
     sym_restart = restart;
     sym_sample_base = 23'h7FFFFF;
     ld_delta = ~delta;
+    ld_dsize = ~dsize;
     @(negedge clk);
     ctx_load = 1'b1;
     ctx_chan = chan;
@@ -163,12 +192,14 @@ module tb_guard;
     ctx_load = 1'b0;
     ctx_chan = 3'(~chan);
     ld_delta = delta;
+    ld_dsize = dsize;
     @(negedge clk);
     sym_start = 1'b1;
     sym_sample_base = base;
     @(negedge clk);
     sym_start = 1'b0;
     ld_delta = ~delta;
+    ld_dsize = ~dsize;
     if (g_done) begin
       $display("tb_guard: ERROR g_done still high after sym_start");
       errors++;
@@ -187,6 +218,7 @@ module tb_guard;
                number, gs_addr0, gs_addr1, gs_addr2, gs_addr3, gs_count, first, lag, count);
       errors++;
     end
+    check_range(number, base, size, guard_len);
 
     // Wait for the peak
     cycles = 0;
@@ -207,6 +239,13 @@ module tb_guard;
                number, chan, lag, record[127], count, $signed(g_err), g_metric);
     end
 
+    // Symbols placed at their true starts find them within the bound
+    if (bounded && ($signed(g_err) > TERR_BOUND || $signed(g_err) < -TERR_BOUND)) begin
+      $display("tb_guard: ERROR symbol %0d at its true start, delta %0d learned at %0dK, gives err %0d, beyond +-%0d",
+               number, $signed(delta), 1 << dsize, $signed(g_err), TERR_BOUND);
+      errors++;
+    end
+
     // Save the context a few cycles later
     repeat (5) @(negedge clk);
     ctx_save = 1'b1;
@@ -222,7 +261,7 @@ module tb_guard;
 
   always @(posedge clk) begin
     watchdog <= watchdog + 1;
-    if (watchdog == 4_000_000) begin
+    if (watchdog == 16_000_000) begin
       $display("tb_guard: FAIL, timeout");
       $finish;
     end
