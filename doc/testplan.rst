@@ -144,6 +144,15 @@ run               case          ports                                 checks    
                                                                       boundary reported once
 ================  ============  ====================================  ============================================  ==========
 
+The run ``acquisition_cp`` (case acquisition_cp, random latency, posted
+writes) issues eight back-to-back 1K acquisition windows on each of four
+channels with the 1K CP table loaded, so that the pilot unit compares every
+window with the previous one. After each status word with p1 set it reads
+P1_POSITION, and it requires each P1 of ``p1.hex`` to be reported exactly
+once, within 4 samples of its peak. The sign-off bench takes at most twelve
+runs and ``design.json`` lists the twelve above, so you start this one alone
+with ``+test=acquisition_cp``.
+
 Register run
 ~~~~~~~~~~~~
 

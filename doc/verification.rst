@@ -28,6 +28,10 @@ file                   array                            content
                                                         carrier word
 ``carrier_data.hex``   ``logic [255:0] [0:65535]``      expected carrier words, in the
                                                         same order as the addresses
+``p1.hex``             ``logic [31:0] [0:63]``          optional, the P1 symbols of the
+                                                        streams, channel in bits 26:24
+                                                        and the sample address of the
+                                                        metric peak in bits 22:0
 =====================  ===============================  ====================================
 
 The testbench memory holds 65,536 words, and every case keeps its addresses

@@ -129,6 +129,10 @@ class Case:
         self.sizes = sizes
         self.check = None
 
+        # P1 symbols that the bench must see reported, as (channel, sample
+        # address of the metric peak)
+        self.p1_peaks = []
+
     def clear_cp_table(self, size):
         """Give one size an empty CP table, which leaves its pilots unused."""
         self.cfg["cp_base"][size] = 0
@@ -268,6 +272,8 @@ def write_case(case, out):
     write_list(os.path.join(folder, "status.hex"), status, 16)
     write_list(os.path.join(folder, "carrier_addr.hex"), [a for a, _ in writes], 5)
     write_list(os.path.join(folder, "carrier_data.hex"), [d for _, d in writes], 64)
+    if case.p1_peaks:
+        write_list(os.path.join(folder, "p1.hex"), [(chan << 24) | peak for chan, peak in case.p1_peaks], 8)
     return trace, status
 
 
@@ -607,6 +613,40 @@ def check_acquisition(trace, placements):
     return failures
 
 
+ACQUISITION_CP_WINDOWS = 8
+
+
+def case_acquisition_cp():
+    # As the acquisition case, with the CP tables that the boot writes, so
+    # the pilot unit compares every window with the previous one, and with
+    # eight windows on each of four channels. Each P1 peaks well inside a
+    # window, at least 200 samples from its ends.
+    placements = ((0, 2, 700, 0.227, 31), (2, 3, 350, -0.150, 32), (3, 2, 1000, -0.097, 33),
+                  (5, 3, 900, -0.279, 34))
+    case = Case("acquisition_cp", shift1=3, shift2=3, gain_t=0, gain_f=0, p1_thresh=12000 << 8, sizes=1)
+    word = 16
+    carrier = 20000
+    tag = 0
+    for chan, window, position, spacings, seed in placements:
+        waveform = p1.waveform(scale=8000, seed=seed)
+        p1_signal = (waveform[:, 0] + 1j * waveform[:, 1]) / 8.0 / SAMPLE_RMS
+        start = window * ACQUISITION_SPAN + position - (p1_signal.size - 1)
+        assert 1000 <= start <= 3000
+        stream = Channel(case, np.random.default_rng(seed), word, size=3, guard=4, symbols=1,
+                         freq_bins=8 * spacings, insert=(start, p1_signal))
+        word += stream.words
+        first = stream.symbol_word(0)
+        case.p1_peaks.append((chan, 8 * first + window * ACQUISITION_SPAN + position))
+        for index in range(ACQUISITION_CP_WINDOWS):
+            case.descriptor(chan, 0, 6, first + index * ACQUISITION_SPAN // 8, carrier, tag=tag, acq=True,
+                            restart=index == 0)
+            carrier += 128
+            tag += 1
+    assert word < 20000 and carrier <= 65536
+    case.check = lambda trace: check_acquisition(trace, placements)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -616,6 +656,7 @@ CASES = {
     "pilots": case_pilots,
     "offset": case_offset,
     "acquisition": case_acquisition,
+    "acquisition_cp": case_acquisition_cp,
 }
 
 

@@ -11,6 +11,7 @@ module zurna_tb;
   localparam int LATENCY_MAX = 64;
   localparam int DRAIN_CYCLES = 64;
   localparam int SYMBOL_TIME_32K = 4063548;
+  localparam int P1_TOLERANCE = 4;
 
   // register map
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -150,6 +151,7 @@ module zurna_tb;
   logic [63:0]  status_words [0:1023];
   logic [19:0]  carrier_addr [0:65535];
   logic [255:0] carrier_data [0:65535];
+  logic [31:0]  p1_words [0:63];
   int config_count = 0;
   int case_count = 0;
   int desc_count = 0;
@@ -168,6 +170,11 @@ module zurna_tb;
   int largest_n = 0;
   int inter_config = 0;
   longint budget_total = 0;
+
+  // P1 symbols of the case and the reports that found them
+  int p1_count = 0;
+  int p1_reports [0:62];
+  int p1_queue [$];
 
   // register values written by the bench
   logic [31:0] reg_shadow [logic [15:0]];
@@ -330,6 +337,16 @@ module zurna_tb;
     $readmemh({folder, "status.hex"}, status_words);
     $readmemh({folder, "carrier_addr.hex"}, carrier_addr);
     $readmemh({folder, "carrier_data.hex"}, carrier_data);
+
+    // the P1 list is optional
+    file = $fopen({folder, "p1.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "p1.hex"}, p1_words);
+      p1_count = int'(p1_words[0]);
+      for (int k = 0; k < p1_count; k++)
+        p1_reports[k] = 0;
+    end
     config_count = int'(config_words[0]);
     case_count = int'(desc_words[0]);
     status_count = int'(status_words[0]);
@@ -459,6 +476,8 @@ module zurna_tb;
                        carriers_done, sym_n[current] / 8));
       if (status_cycle < 0)
         status_cycle = cycle;
+      if (p1_count > 0 && stat_data[7])
+        p1_queue.push_back(current);
       symbol_done();
       in_flight = 0;
       status_next++;
@@ -630,6 +649,66 @@ module zurna_tb;
     if (sym_n[current] == 32768 && total > cycles_32k)
       cycles_32k = total;
   endfunction
+
+  // Read P1_POSITION after each status word that reports a P1, before the
+  // next acquisition symbol can find another one
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (p1_queue.size() > 0) begin
+        check_p1_position(p1_queue[0]);
+        void'(p1_queue.pop_front());
+      end
+    end
+  end
+
+  task automatic check_p1_position(int j);
+    logic [63:0] descriptor = desc_words[1 + j];
+    logic [31:0] data;
+    int position;
+    int address;
+    int nearest = -1;
+    reg_read(REG_P1_POSITION, data);
+    if (data[31] !== 1'b1 || data[22:20] !== descriptor[2:0] || data[27:24] !== descriptor[63:60])
+      fail($sformatf("P1_POSITION 0x%08h after the P1 report of descriptor %0d (channel %0d, tag %0d) belongs to another symbol",
+                     data, j, descriptor[2:0], descriptor[63:60]));
+    position = int'($signed(data[17:0]));
+    address = (8 * int'(descriptor[39:20]) + position) & 32'h7F_FFFF;
+    for (int k = 0; k < p1_count; k++)
+      if (int'(p1_words[1 + k][26:24]) == int'(descriptor[2:0])
+          && (nearest < 0 || magnitude(address - int'(p1_words[1 + k][22:0])) < magnitude(address - int'(p1_words[1 + nearest][22:0]))))
+        nearest = k;
+    if (nearest >= 0 && magnitude(address - int'(p1_words[1 + nearest][22:0])) <= P1_TOLERANCE) begin
+      p1_reports[nearest]++;
+      $display("cycle %0d: descriptor %0d reports the P1 of channel %0d at sample %0d, peak at %0d", cycle, j,
+               descriptor[2:0], address, p1_words[1 + nearest][22:0]);
+    end else begin
+      fail($sformatf("descriptor %0d reports a P1 at sample %0d of channel %0d, more than %0d samples from every P1 peak of the channel",
+                     j, address, descriptor[2:0], P1_TOLERANCE));
+    end
+  endtask
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Each P1 of a channel's back-to-back acquisition windows is reported once, near its peak
+  task automatic check_p1_reports();
+    int missed = 0;
+    while (p1_queue.size() > 0)
+      @(posedge clk);
+    for (int k = 0; k < p1_count; k++) begin
+      if (p1_reports[k] != 1) begin
+        $display("P1 of channel %0d peaking at sample %0d reported %0d times, expected once within %0d samples of the peak",
+                 p1_words[1 + k][26:24], p1_words[1 + k][22:0], p1_reports[k], P1_TOLERANCE);
+        missed++;
+      end
+    end
+    if (missed > 0)
+      fail($sformatf("%0d of %0d P1 symbols not reported exactly once", missed, p1_count));
+    else
+      $display("cycle %0d: each of %0d P1 symbols reported once near its peak", cycle, p1_count);
+  endtask
 
   // levels during and after a core reset
   always @(negedge clk) begin
@@ -817,6 +896,8 @@ module zurna_tb;
     boot();
     configure(0);
     run_all(case_name);
+    if (p1_count > 0)
+      check_p1_reports();
     reg_expect(REG_SYMBOL_COUNT, desc_count, "symbol count");
     reg_expect(REG_DROP_COUNT, 32'h0, "drop count");
     if (test_name == "workload") begin
@@ -1437,7 +1518,8 @@ module zurna_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "sizes", "p1", "timing", "inter", "pilots", "offset", "acquisition": case_name = test_name;
+      "workload", "sizes", "p1", "timing", "inter", "pilots", "offset", "acquisition", "acquisition_cp":
+        case_name = test_name;
       "stalls": case_name = "workload";
       "ahb": case_name = "inter";
       "core_reset", "fabric_reset": case_name = "timing";

@@ -285,27 +285,31 @@ N/64 positions spread evenly over the active band with a small seeded jitter.
 The pilots case is the exception, with a 16K table and samples of its own.
 Add ``--trace`` to print the loop state after every symbol.
 
-============  ===================================================================
-case          content
-============  ===================================================================
-workload      eight channels of 4K with guard 1/4, two symbols each, interleaved
-sizes         one symbol each of 1K to 32K on different channels, with
-              INTER_BASE set
-p1            a 2K acquisition symbol carrying a P1 symbol with a frequency
-              offset, then a normal symbol
-timing        a 1K channel 3 samples late and 20 ppm fast, with adj of +1 and -1
-              and a restart, after three symbols of a 40 ppm slow clock that
-              leave the resampler fraction just below 1, then two channels 5
-              early and 6 late, and acquisition handed between two channels
-inter         one 8K and one 16K symbol on channels 2 and 5
-pilots        two 16K symbols on channel 0, each four full-scale samples a
-              quarter symbol apart, and a 16K CP table on bins 0 and 1 modulo
-              4 that makes the lower pilot sum exactly (2\ :sup:`22`, 0)
-offset        34 1K guard 1/4 symbols on channel 2 with adj -128 after the
-              first, so that the offset saturates and later loads ask for
-              more than 16 bits
-acquisition   six back-to-back 1K guard 1/4 acquisition windows on each of
-              channels 1, 4 and 6, over 8K guard 1/8 streams each holding one
-              P1 whose peak lies 5 samples after, 20 before and 130 after a
-              window boundary
-============  ===================================================================
+==============  ===================================================================
+case            content
+==============  ===================================================================
+workload        eight channels of 4K with guard 1/4, two symbols each, interleaved
+sizes           one symbol each of 1K to 32K on different channels, with
+                INTER_BASE set
+p1              a 2K acquisition symbol carrying a P1 symbol with a frequency
+                offset, then a normal symbol
+timing          a 1K channel 3 samples late and 20 ppm fast, with adj of +1 and -1
+                and a restart, after three symbols of a 40 ppm slow clock that
+                leave the resampler fraction just below 1, then two channels 5
+                early and 6 late, and acquisition handed between two channels
+inter           one 8K and one 16K symbol on channels 2 and 5
+pilots          two 16K symbols on channel 0, each four full-scale samples a
+                quarter symbol apart, and a 16K CP table on bins 0 and 1 modulo
+                4 that makes the lower pilot sum exactly (2\ :sup:`22`, 0)
+offset          34 1K guard 1/4 symbols on channel 2 with adj -128 after the
+                first, so that the offset saturates and later loads ask for
+                more than 16 bits
+acquisition     six back-to-back 1K guard 1/4 acquisition windows on each of
+                channels 1, 4 and 6, over 8K guard 1/8 streams each holding one
+                P1 whose peak lies 5 samples after, 20 before and 130 after a
+                window boundary
+acquisition_cp  eight back-to-back 1K guard 1/4 acquisition windows on each of
+                channels 0, 2, 3 and 5 with the CP tables loaded, over 8K guard
+                1/8 streams each holding one P1 at least 200 samples inside a
+                window, with carrier offsets of -0.28 to +0.23 1K spacings
+==============  ===================================================================
