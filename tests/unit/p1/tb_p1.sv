@@ -2,8 +2,8 @@
 
 module tb_p1;
 
-  localparam int MAX_SYMBOLS = 64;
-  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_SYMBOLS = 256;
+  localparam int MAX_SAMPLES = 1 << 20;
   localparam int FIELDS = 13;
 
   logic        clk;
@@ -30,6 +30,10 @@ module tb_p1;
   logic [31:0] samples [0:MAX_SAMPLES-1];
 
   localparam int LATE = 32;
+  localparam int PEAK_BEFORE = 8;
+  localparam int PEAK_AFTER = 21;
+  localparam int MODEL_PEAK = 1;
+  localparam int PLACED_PEAK = 2;
 
   int errors = 0;
   int group_reports = 0;
@@ -175,20 +179,29 @@ module tb_p1;
       check("p1_corr_q", 32'(p1_corr_q), 32'(field[7][31:16]));
     end
 
-    // Check the group's reports against its P1 peak, at the peak or at
-    // the first sample of a later window at most LATE after it
-    if (field[10][0]) begin
+    // Check the group's reports against its P1 peak. A peak from the model
+    // is met exactly or at the first sample of a later window at most LATE
+    // after it, and a placed peak from PEAK_BEFORE before to PEAK_AFTER after.
+    if (field[10] != 0) begin
       if (p1_found) begin
         group_reports++;
         report = field[2] + 32'(p1_pos);
-        if (!(report == field[11] || (p1_pos == 16'd0 && report > field[11] && report - field[11] <= LATE))) begin
+        if (field[10] == MODEL_PEAK &&
+            !(report == field[11] || (p1_pos == 16'd0 && report > field[11] && report - field[11] <= LATE))) begin
           $display("p1 tb:   MISMATCH report at %0d, the P1 peak is at %0d", report, field[11]);
+          errors++;
+        end
+        if (field[10] == PLACED_PEAK &&
+            !(int'(report) - int'(field[11]) >= -PEAK_BEFORE && int'(report) - int'(field[11]) <= PEAK_AFTER)) begin
+          $display("p1 tb:   MISMATCH symbol %0d: report at %0d, %0d from the placed P1 peak at %0d, allowed -%0d to +%0d",
+                   number, report, int'(report) - int'(field[11]), field[11], PEAK_BEFORE, PEAK_AFTER);
           errors++;
         end
       end
       if (field[12][0]) begin
         if (group_reports != 1) begin
-          $display("p1 tb:   MISMATCH the P1 at %0d is reported %0d times, expected once", field[11], group_reports);
+          $display("p1 tb:   MISMATCH symbol %0d: the P1 at %0d is reported %0d times, expected once",
+                   number, field[11], group_reports);
           errors++;
         end
         group_reports = 0;

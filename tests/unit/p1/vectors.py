@@ -24,6 +24,18 @@ BOUNDARY_OFFSET = 0.30 / 1024
 BOUNDARY_BASE = 60000
 LATE = 32
 
+# P1 placed in the stimulus at 30 dB SNR. A report may lie up to 8 samples
+# before the placed peak, because the noise and the random P1 data move the
+# largest metric by a few samples (a mean of 1.6 at the nominal level in
+# p1.rst). It may lie up to 21 samples after it, the latest report that
+# p1.rst gives at its lowest noise of 400 RMS, which is above this noise.
+SNR_DB = 30
+PLACED_BASE = 200000
+PEAK_BEFORE = 8
+PEAK_AFTER = 21
+MODEL_PEAK = 1
+PLACED_PEAK = 2
+
 
 def air(seed, bursts, length=STREAM_LENGTH):
     """Noise with P1 bursts at (start, offset in cycles per sample, scale, shape)."""
@@ -35,6 +47,26 @@ def air(seed, bursts, length=STREAM_LENGTH):
         z = (wave[:, 0] + 1j * wave[:, 1]) * np.exp(2j * np.pi * offset * t)
         stream[start:start + 2048, 0] += z.real
         stream[start:start + 2048, 1] += z.imag
+    return np.clip(np.rint(stream), -32768, 32767).astype(np.int64)
+
+
+def placed(seed, base, peak, length):
+    """Samples from address base with one P1 whose last sample lies at address
+    peak, noise at SNR_DB below the P1's mean power, and a carrier offset
+    within 0.3 of a 1K carrier spacing.
+    """
+    rng = np.random.default_rng(seed)
+    offset = rng.uniform(-0.3, 0.3) / 1024
+    wave = p1.waveform(8000, seed)
+    z = wave[:, 0] + 1j * wave[:, 1]
+    noise = np.sqrt(np.mean(np.abs(z) ** 2) / 2 * 10 ** (-SNR_DB / 10))
+    stream = rng.normal(0.0, noise, (length, 2))
+    start = peak - 2047
+    if start < base or peak >= base + length:
+        raise RuntimeError(f"P1 with its peak at {peak} does not fit the samples from {base}")
+    z *= np.exp(2j * np.pi * offset * (start + np.arange(2048)))
+    stream[start - base:start - base + 2048, 0] += z.real
+    stream[start - base:start - base + 2048, 1] += z.imag
     return np.clip(np.rint(stream), -32768, 32767).astype(np.int64)
 
 
@@ -73,12 +105,18 @@ def allowed(report, peak, base):
     return report == peak or (report == base and 0 < report - peak <= LATE)
 
 
+def near(report, peak):
+    """A report lies from PEAK_BEFORE before to PEAK_AFTER after the placed peak."""
+    return -PEAK_BEFORE <= report - peak <= PEAK_AFTER
+
+
 def schedule():
     """Symbols as (name, channel, acq, restart, base, n_in, samples, spec).
 
-    spec is None for symbols checked against the model only, else the peak
-    address of the window's group and whether the window ends the group.
-    Each group must report its P1 exactly once.
+    spec is None for symbols checked against the model only, else the rule
+    of the window's group (MODEL_PEAK or PLACED_PEAK), the peak address and
+    whether the window ends the group. Each group must report its P1
+    exactly once.
     """
     streams = {
         2: air(11, [(3000, 0.31 / 1024, 8000, 1), (6700, -0.12 / 1024, 6000, 2),
@@ -89,9 +127,10 @@ def schedule():
     }
     symbols = []
 
-    def take(name, channel, acq, base, n_in, stream=None, restart=0, spec=None):
+    def take(name, channel, acq, base, n_in, stream=None, restart=0, spec=None, origin=0):
         data = streams[channel] if stream is None else stream
-        symbols.append((name, channel, acq, restart, base, n_in, data[base:base + n_in], spec))
+        samples = data[base - origin:base - origin + n_in]
+        symbols.append((name, channel, acq, restart, base, n_in, samples, spec))
         return base + n_in
 
     end2 = take("first symbol", 2, 1, 1001, 4224)
@@ -122,7 +161,36 @@ def schedule():
         windows, address = boundary_group(name, seed, peak)
         for k, (window_name, base, stream) in enumerate(windows):
             take(window_name, BOUNDARY_CHANNEL, 1, base, WINDOW, stream, restart=int(k == 0),
-                 spec=(address, k == len(windows) - 1))
+                 spec=(MODEL_PEAK, address, k == len(windows) - 1))
+
+    # Windows alone, each holding a P1 that ends 0 to 20 samples before the
+    # window does, and followed by a window at another address with restart
+    base = PLACED_BASE
+    seed = 100
+    for before in (0, 1, 2, 4, 7, 10, 13, 16, 18, 20):
+        for _ in range(3):
+            peak = base + WINDOW - 1 - before
+            take(f"window alone, peak {before} before its end, seed {seed}", BOUNDARY_CHANNEL, 1,
+                 base, WINDOW, placed(seed, base, peak, WINDOW), restart=1,
+                 spec=(PLACED_PEAK, peak, True), origin=base)
+            base += 2 * WINDOW + 1
+            seed += 1
+
+    # Two continued windows with a P1 from well before to well after their
+    # boundary, given as the peak's distance from the second window's start,
+    # and two seeds at each distance near the boundary
+    near_boundary = ([-1 - before for before in (20, 16, 12, 8, 5, 3, 2, 1, 0)]
+                     + [0, 1, 2, 3, 5, 8, 12, 16, 20])
+    far = [-1200, -964, -600, -482, -300, -100, -40, 40, 100, 300, 481, 482, 600, 963, 964, 1200]
+    for distance in sorted(2 * near_boundary + far):
+        peak = base + WINDOW + distance
+        stream = placed(seed, base, peak, 2 * WINDOW)
+        for k in range(2):
+            take(f"continued, peak {distance:+d} from the boundary, seed {seed}, window {k}",
+                 BOUNDARY_CHANNEL, 1, base + k * WINDOW, WINDOW, stream, restart=int(k == 0),
+                 spec=(PLACED_PEAK, peak, k == 1), origin=base)
+        base += 3 * WINDOW + 3
+        seed += 1
     return symbols
 
 
@@ -150,12 +218,17 @@ def main():
 
         # Check the model's reports of the group against its peak
         if spec is not None:
-            peak, last = spec
+            rule, peak, last = spec
             if found:
                 reports += 1
-                if not allowed(base + pos, peak, base):
+                if rule == MODEL_PEAK and not allowed(base + pos, peak, base):
                     print(f"p1 vectors:   MISMATCH symbol {number}: model reports at {base + pos}, "
                           f"the peak is at {peak}")
+                    misses += 1
+                if rule == PLACED_PEAK and not near(base + pos, peak):
+                    print(f"p1 vectors:   MISMATCH symbol {number}: model reports at {base + pos}, "
+                          f"{base + pos - peak:+d} from the placed peak at {peak}, "
+                          f"allowed -{PEAK_BEFORE} to +{PEAK_AFTER}")
                     misses += 1
             if last:
                 if reports != 1:
@@ -166,7 +239,7 @@ def main():
 
         table += [channel, acq, base, n_in, thresh, int(found), pos,
                   ((corr[1] & 0xFFFF) << 16) | (corr[0] & 0xFFFF), offset, restart,
-                  int(spec is not None), spec[0] if spec else 0, int(spec[1]) if spec else 0]
+                  spec[0] if spec else 0, spec[1] if spec else 0, int(spec[2]) if spec else 0]
 
     with open(os.path.join(args.out, "symbols.hex"), "w", encoding="ascii") as out:
         out.write(f"{len(table) // FIELDS:08x}\n")
