@@ -322,7 +322,7 @@ Release 1.2 (function mends): the draw on the new RTL catches all 30 of
 its mutants, after one drawn mutant (``rtl/zo_fft.sv:147``, bit 1 of
 ``128 << size``, which is always 0) was proved equivalent and replaced; the P1 done flag of 1.0 is not in this draw. The
 control draw catches 19 of 20, and its survivor is ``valid[8]`` stuck at 1
-in ``u_p1.align_enable`` (now ``rtl/zo_p1.sv:554``), as below. The new
+in ``u_p1.align_enable`` (now ``rtl/zo_p1.sv:588``), as below. The new
 ``acquisition`` run catches a mutant of the P1 report rule. These are the
 function checks of commit b56af47's RTL, 539 s at ``-j 6``. The whole
 sign-off run of r26 (commit 77cd4cd, same RTL) gave the same figures:

@@ -28,6 +28,7 @@ module zo_p1 (
   localparam int ALIGN_DELAY = 964;
   localparam int FILL_LIMIT = 2 * PREFIX_LAG;
   localparam int END_SHIFT = 4;
+  localparam int LEAD_SHIFT = 4;
 
   // Symbol control on the free clock
   logic        running;
@@ -41,8 +42,8 @@ module zo_p1 (
   logic        continues;
   logic        restore;
   logic        above;
-  logic        held;
-  logic [23:0] floor_metric;
+  logic        report;
+  logic        reported;
 
   // Gated datapath
   logic datapath_clk;
@@ -101,6 +102,8 @@ module zo_p1 (
   logic signed [25:0] prefix_sum_q;
   logic signed [24:0] postfix_sum_i;
   logic signed [24:0] postfix_sum_q;
+  logic signed [11:0] prefix12_i;
+  logic signed [11:0] prefix12_q;
   logic signed [11:0] postfix12_i;
   logic signed [11:0] postfix12_q;
 
@@ -135,6 +138,21 @@ module zo_p1 (
   logic               peak_near;
   logic               peak_early;
 
+  logic [15:0]        lead_start;
+  logic [15:0]        lead_count;
+  logic               leading;
+  logic [11:0]        prefix_level;
+  logic [11:0]        lead;
+  logic [11:0]        delayed_level [12:14];
+  logic [11:0]        peak_level;
+  logic [13:0]        margin_level;
+  logic [13:0]        margin_part;
+  logic [13:0]        margin_lead;
+  logic [13:0]        margin_sum;
+  logic [13:0]        margin_carry;
+  logic [13:0]        margin_total;
+  logic               lead_within;
+
   // Round half to even to 8 bits and saturate
   function automatic logic [15:0] round_to_8 (input logic [15:0] value_i, input logic [15:0] value_q);
     logic              up_i;
@@ -165,6 +183,22 @@ module zo_p1 (
     end else begin
       return whole[11:0];
     end
+  endfunction
+
+  // Add the magnitudes of I and Q, |x| = (x ^ s) + s, with one carry-save step.
+  // Both parts stay within +-2047, so the sum fits 12 bits.
+  function automatic logic [11:0] magnitude (input logic signed [11:0] value_i, input logic signed [11:0] value_q);
+    logic [11:0] flipped_i;
+    logic [11:0] flipped_q;
+    logic [11:0] signs;
+    logic [11:0] part_sum;
+    logic [11:0] part_carry;
+    flipped_i = value_i ^ {12{value_i[11]}};
+    flipped_q = value_q ^ {12{value_q[11]}};
+    signs = {10'd0, value_i[11] & value_q[11], value_i[11] ^ value_q[11]};
+    part_sum = flipped_i ^ flipped_q ^ signs;
+    part_carry = {(flipped_i[10:0] & flipped_q[10:0]) | (flipped_i[10:0] & signs[10:0]) | (flipped_q[10:0] & signs[10:0]), 1'b0};
+    return part_sum + part_carry;
   endfunction
 
   // Symbol control
@@ -213,10 +247,11 @@ module zo_p1 (
     end
   end
 
-  // Report a peak that has fallen by the end of the window and, in the
-  // first 482 samples, tops the previous window's peak. A peak that the
-  // metric still nears at the end is left to the next window.
+  // Report a peak that has fallen by the end of the window, or that no
+  // larger prefix output follows. In the first 482 samples after a report
+  // the peak is the falling side of the reported P1.
   assign above = peak_metric > cfg_p1_thresh[31:8];
+  assign report = above && (!peak_near || lead_within) && (!reported || !peak_early);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,22 +265,19 @@ module zo_p1 (
         p1_found <= 1'b0;
       end else if (finishing) begin
         p1_done <= 1'b1;
-        p1_found <= above && !peak_near && (held || !peak_early || peak_metric > floor_metric);
+        p1_found <= report;
       end
     end
   end
 
-  // Carry the held peak and the peak metric on with the sums
+  // Carry the report flag on with the sums
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      floor_metric <= '0;
+      reported <= 1'b0;
     end else if (starting && !restore) begin
-      held <= 1'b0;
-      floor_metric <= '0;
+      reported <= 1'b0;
     end else if (finishing) begin
-      held <= above && peak_near;
-      floor_metric <= peak_metric;
+      reported <= report;
     end
   end
 
@@ -537,6 +569,8 @@ module zo_p1 (
         align_wdata[24*column +: 24] <= {round_sum(prefix_sum_q), round_sum(prefix_sum_i)};
       end
     end
+    prefix12_i <= round_sum(prefix_sum_i);
+    prefix12_q <= round_sum(prefix_sum_q);
     postfix12_i <= round_sum(26'(postfix_sum_i));
     postfix12_q <= round_sum(26'(postfix_sum_q));
   end
@@ -585,6 +619,43 @@ module zo_p1 (
     delayed_q <= aligned[10] ? delayed_word[23:12] : 12'sd0;
   end
 
+  // Prefix look-ahead: the undelayed prefix output leads the metric by 964
+  // samples, so the last 964 outputs of the window are the prefix side of
+  // the first 964 metric samples of the next one.
+
+  // Mark the last 964 prefix outputs of the window
+  always_ff @(posedge datapath_clk) begin
+    if (starting) begin
+      lead_start <= n_in - 16'(ALIGN_DELAY);
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n || starting) begin
+      lead_count <= '0;
+    end else if (valid[11]) begin
+      lead_count <= lead_count + 16'd1;
+    end
+    leading <= lead_count >= lead_start;
+    prefix_level <= magnitude(prefix12_i, prefix12_q);
+  end
+
+  // Keep the largest of them
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n || starting) begin
+      lead <= '0;
+    end else if (valid[12] && leading && prefix_level > lead) begin
+      lead <= prefix_level;
+    end
+  end
+
+  // Carry the delayed prefix magnitude beside the metric
+  always_ff @(posedge datapath_clk) begin
+    delayed_level[12] <= magnitude(delayed_i, delayed_q);
+    delayed_level[13] <= delayed_level[12];
+    delayed_level[14] <= delayed_level[13];
+  end
+
   // Combination and peak search
 
   zo_p1_combine u_combine (
@@ -626,6 +697,7 @@ module zo_p1 (
       last_update <= 1'b0;
       peak_near <= 1'b0;
       peak_early <= 1'b1;
+      peak_level <= '0;
     end else begin
       last_update <= valid[14] && index == n_in - 16'd1;
       if (valid[14]) begin
@@ -637,9 +709,24 @@ module zo_p1 (
           p1_corr_i <= corr_held_i;
           p1_corr_q <= corr_held_q;
           peak_early <= index < 16'(POSTFIX_LAG);
+          peak_level <= delayed_level[14];
         end
       end
     end
+  end
+
+  // Test lead <= peak level + peak level / 16 with one carry-save step,
+  // after the last peak update
+  assign margin_level = 14'(peak_level);
+  assign margin_part = 14'(peak_level[11:LEAD_SHIFT]);
+  assign margin_lead = ~14'(lead);
+  assign margin_sum = margin_level ^ margin_part ^ margin_lead;
+  assign margin_carry = {(margin_level[12:0] & margin_part[12:0]) | (margin_level[12:0] & margin_lead[12:0])
+                         | (margin_part[12:0] & margin_lead[12:0]), 1'b1};
+  assign margin_total = margin_sum + margin_carry;
+
+  always_ff @(posedge datapath_clk) begin
+    lead_within <= !margin_total[13];
   end
 
 endmodule

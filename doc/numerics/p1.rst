@@ -152,44 +152,87 @@ Reports across windows
 ----------------------
 
 When the owner's acquisition windows follow each other, the metric runs on
-across their boundaries. The rising side of a P1 in one window and its
-falling side in the next can each be the largest metric of their window, so
-a symbol reports its peak only when it lies inside the symbol. A symbol
+across their boundaries. A P1 near a boundary can show its rising side in
+one window and its peak or falling side in the next, so each symbol decides
+whether its peak belongs to a P1 that ends in the symbol.
+
+The undelayed prefix output leads the metric by 964 samples, because
+``P12[a]`` enters the metric at ``a + 964``. The last 964 prefix outputs of a
+symbol are therefore the prefix side of the first 964 metric samples after
+it. Every acquisition symbol holds at least 1,032 samples (1K guard 1/128),
+so all of these outputs belong to the symbol. The detector keeps the largest
+of them, and with the peak it keeps the delayed prefix output that formed the
+peak's metric::
+
+   lead  = max(|Re P12[a]| + |Im P12[a]|)     over the last 964 samples
+   level = |Re P12[p - 964]| + |Im P12[p - 964]|     p the address of the peak
+
+``level`` is 0 when the fill count had masked the delayed output. A symbol
 whose peak is above the threshold reports it when both of these hold:
 
-* The metric has fallen by the end of the symbol. The last sample's metric
-  plus that metric shifted right by 4 bits is below the peak. Otherwise the
-  symbol holds the peak for the next window.
-* The previous window held its peak, or the peak lies at index 482 or
-  later, or the peak is larger than the previous window's peak. The falling
-  side of a P1 ends 482 samples after its peak, so a smaller peak within the
-  first 482 samples is that side of a P1 that the previous window reported.
+* The metric has fallen by the end of the symbol, or no larger prefix lies
+  ahead. The metric has fallen when the last sample's metric plus that
+  metric shifted right by 4 bits is below the peak. No larger prefix lies
+  ahead when ``lead <= level + (level >> 4)``.
+* The previous window reported no P1, or the peak lies at index 482 or
+  later.
+
+A P1 that ends in the symbol leaves only the falling side of its prefix
+correlation in the last 964 outputs, so the symbol reports it whether or not
+its metric has fallen. When the first condition fails, the prefix
+correlation of a larger metric lies ahead. The P1 then ends in the next
+window, the symbol holds its peak, and the next window reports the P1. A held
+P1 does not lie in the symbol, and it is not reported if the channel's next
+descriptor does not continue the stream.
+
+The falling side of a P1 lasts 482 samples after its peak, so a peak within
+the first 482 samples after a report is that side. It can also be the true
+peak of a P1 that ends a few tens of samples after the boundary, where the
+prefix ahead stays within 1/16 of the level. The earlier window then reports
+that P1 at its own largest metric, before the P1's last sample, and the
+later window does not report it again.
 
 The previous window is the one whose sums the symbol continues (see Context
-and restore). For a new stream it counts as a window with peak 0 that held
-nothing.
+and restore). For a new stream it counts as a window that reported no P1.
+The margin of 1/16 in both tests covers the steps and dips of the rising
+metric and of the prefix output, where the 12-bit outputs, the
+``|Re| + |Im|`` measure and the noise can leave a sample below the one
+before.
 
-The margin of 1/16 covers the steps and dips of the metric on its rising
-side, where the 12-bit outputs, the ``|Re| + |Im|`` measure and the noise
-can leave a sample below the one before. Away from a boundary the report is
-at the peak. A peak within the last samples of a window is held, and the
-next window reports the falling side at its first sample, a little after
-the peak.
+The rule was checked on 4,092 placements of the model. The last sample of a
+P1 was placed from 481 samples before to 541 samples after a boundary of
+back-to-back 4K guard 1/32 windows, 1,023 times at each of four noise levels
+(400, 1,200, 2,000 and 3,000 RMS on each of I and Q beside a P1 of about
++-8,000), at a carrier offset of 0.30 spacings, with a threshold of
+12,000 x 256 (4,000 x 256 at the highest noise). Every P1 that ended before
+the boundary was reported by the earlier window. The metric's own peak lies
+up to 5 samples from the P1's last sample at the lowest noise and up to 41
+at the highest, and the report positions below are given from the last
+sample:
 
-The margin was chosen on placements of a P1 peak from 481 samples before to
-541 samples after a boundary of 4K guard 1/32 windows, at a carrier offset
-of 0.30 spacings, with noise of 400, 1,200, 2,000 and 3,000 RMS on each of I
-and Q beside a P1 of about +-8,000, and a threshold of 12,000 x 256 (4,000 x
-256 at the highest noise). No P1 was reported twice. At the lowest noise
-(1,600 placements) 70% of the reports were at the peak and the others up to
-21 samples after it, and at the highest noise the reports came up to 44
-samples after it. A margin of 1/32 reported 6 of 800 P1 symbols twice at the
-highest noise, and one of 1/128 reported 10 of 800 twice at a noise of
-2,000.
+=======  ==============  ============  ==============================
+noise    P1 reported     at the last   reports, samples from the
+         once in range   sample        last sample
+=======  ==============  ============  ==============================
+400      1,023           72%           -35 to +2
+1,200    1,023           65%           -62 to +4
+2,000    1,023           47%           -64 to +14
+3,000    993             28%           -63 to +39
+=======  ==============  ============  ==============================
 
-A held peak that no continued window follows is not reported. The loops
-add the P1 term to F only at a report, so no P1 term changes F between the
-windows whose samples one report correlates.
+At the highest noise, the earlier window reported 30 P1 symbols that ended
+176 to 540 samples after the boundary on the rising side of their metric or
+on noise, 200 to 1,044 samples before their last sample, and the later
+window reported 4 of them again near the peak. On 420 single windows with
+restart at 30 dB SNR, each holding a P1 that ended 0 to 20 samples before
+the window's last sample, every P1 was reported, 309 at its last sample and
+the others within 4 samples of it. As many such windows at each of the four
+noise levels above were all reported. A look-ahead margin of 1/32 lost
+3 of them at the highest noise, and one of 1/8 reported P1 symbols up to 79
+samples before their last sample.
+
+The loops add the P1 term to F only at a report, so a P1 that is reported
+once changes F once.
 
 Memory schedule
 ---------------
@@ -239,15 +282,14 @@ The lag lines and the alignment delay hold the samples of one stream only, so
 the unit keeps one context, for the channel that last ran P1. At ``ctx_save``
 after an acquisition symbol it records that channel as the owner and the end
 address ``sym_sample_base + n_in`` (23 bits, wrapping). The sums, the fill
-count, the held flag and the previous peak (the 24-bit peak metric of the
-last window) stay in their own registers between symbols, because nothing
-else changes them.
+count and the report flag (the last window reported a P1) stay in their own
+registers between symbols, because nothing else changes them.
 
 At ``ctx_load`` the unit compares ``ctx_chan`` with the owner. At
 ``sym_start`` with ``sym_acq`` it compares ``sym_sample_base`` with the saved
 end and samples ``sym_restart``. When the channel is the owner, the stream
 continues exactly where the lines end and ``sym_restart`` is 0, the sums, the
-fill count, the held flag, the previous peak and the line contents carry on.
+fill count, the report flag and the line contents carry on.
 Otherwise they are cleared in the next cycle, before the first sample
 reaches them, and the line contents are masked by the fill count.
 The end address is formed at ``ctx_save`` from ``sym_sample_base`` and
@@ -296,10 +338,13 @@ stage  content
 9      operands
 10     sums
 11     12-bit outputs, delayed prefix output
-12     half products of the combination (postfix split 6 + 6 bits)
-13     combined value
+12     half products of the combination (postfix split 6 + 6 bits),
+       ``|Re| + |Im|`` of the undelayed and of the delayed prefix output
+13     combined value, ``lead``
 14     metric and rounded ``c``
-15     peak, and the metric of the latest sample against the peak
+15     peak with its ``level``, and the metric of the latest sample against
+       the peak
+16     ``lead`` against ``level + (level >> 4)``, after the last sample
 =====  ====================================================================
 
 Notes for integration
@@ -308,9 +353,8 @@ Notes for integration
 The model takes the channel and the restart flag as keyword arguments,
 ``run(rs16, base, ctx, thresh, channel, restart)``, and ``ctx`` is the single
 unit context from ``empty_context()``, not a per-channel one. It holds the
-owner, the end address, the fill count, the held flag (``held``), the previous
-peak (``floor``), both sums, the last 1,084 samples and the last 964 12-bit
-prefix outputs.
+owner, the end address, the fill count, the report flag (``reported``), both
+sums, the last 1,084 samples and the last 964 12-bit prefix outputs.
 
 ``waveform(scale, seed)`` returns a P1 symbol of 2,048 samples at about
 ``+-scale`` for tests. Its 384 active carriers are a seeded random choice,

@@ -21,6 +21,7 @@ SUM_LIMIT = 2047
 CORR_SHIFT = 8
 THRESH_SHIFT = 8
 END_SHIFT = 4
+LEAD_SHIFT = 4
 
 # First octant of the shift phasor, round(64 cos) and round(64 sin) of 2 pi j / 1024
 OCTANT_COS = np.rint(64.0 * np.cos(2.0 * np.pi * np.arange(129) / 1024.0)).astype(np.int64)
@@ -47,8 +48,7 @@ def empty_context():
         "owner": -1,
         "end": 0,
         "fill": 0,
-        "held": False,
-        "floor": 0,
+        "reported": False,
         "prefix_sum": (0, 0),
         "postfix_sum": (0, 0),
         "samples": np.zeros((FILL_LIMIT, 2), dtype=np.int64),
@@ -92,21 +92,21 @@ def run(rs16, base, ctx, thresh, channel=0, restart=False):
     mask = (1 << ADDRESS_BITS) - 1
     x = round8(rs16)
     n = x.shape[0]
+    if n <= ALIGN_DELAY:
+        raise ValueError(f"acquisition window of {n} samples, at least {ALIGN_DELAY + 1} needed")
     ctx = ctx if ctx is not None else empty_context()
 
     # Decide restore
     restore = ctx["owner"] == channel and int(ctx["end"]) == (base & mask) and not restart
     if restore:
-        held = bool(ctx["held"])
-        floor = int(ctx["floor"])
+        reported = bool(ctx["reported"])
         fill0 = int(ctx["fill"])
         prefix_sum = np.array(ctx["prefix_sum"], dtype=np.int64)
         postfix_sum = np.array(ctx["postfix_sum"], dtype=np.int64)
         history = np.asarray(ctx["samples"], dtype=np.int64)
         prefix_history = np.asarray(ctx["prefix"], dtype=np.int64)
     else:
-        held = False
-        floor = 0
+        reported = False
         fill0 = 0
         prefix_sum = np.zeros(2, dtype=np.int64)
         postfix_sum = np.zeros(2, dtype=np.int64)
@@ -154,18 +154,24 @@ def run(rs16, base, ctx, thresh, channel=0, restart=False):
     pos = int(np.argmax(metric))
     corr = round_half_even_shift(np.array([c_re[pos], c_im[pos]]), CORR_SHIFT)
 
-    # Report a peak that has fallen by the end of the window and, near its start, tops the previous window
+    # Look ahead on the undelayed prefix output, which leads the metric by 964 samples
+    level = np.abs(prefix12).sum(axis=1)
+    lead = int(level[n - ALIGN_DELAY:].max())
+    aligned = int(np.abs(delayed[pos]).sum())
+    ahead = lead > aligned + (aligned >> LEAD_SHIFT)
+
+    # Report a peak that has fallen by the end of the window or has no larger
+    # prefix ahead, unless it is the falling side of the previous report
     peak = int(metric[pos])
     above = peak > (int(thresh) >> THRESH_SHIFT)
     at_end = int(metric[-1]) + (int(metric[-1]) >> END_SHIFT) >= peak
-    found = above and not at_end and (held or pos >= POSTFIX_LAG or peak > floor)
+    found = above and not (at_end and ahead) and (not reported or pos >= POSTFIX_LAG)
 
     new_ctx = {
         "owner": channel,
         "end": (base + n) & mask,
         "fill": int(min(fill0 + n, FILL_LIMIT)),
-        "held": above and at_end,
-        "floor": peak,
+        "reported": bool(found),
         "prefix_sum": tuple(int(v) for v in prefix_sums[-1]),
         "postfix_sum": tuple(int(v) for v in postfix_sums[-1]),
         "samples": xe[-FILL_LIMIT:].copy(),
