@@ -165,14 +165,14 @@ With the acquisition bit set, the block also runs the P1 detector on the
 reported but never moves the window, so if you issue a channel's acquisition
 descriptors back to back (sample address advanced by ``(Ng + N) / 8`` words,
 ``adj`` at 0), the detector sees one continuous stream and reports each P1
-once, even one that straddles two windows. A P1 that ends in a window is
-reported by that window, whether or not the next descriptor continues the
-stream. A window whose metric still rises at its end toward a P1 that ends
-in the next window leaves the report to that window. Such a P1 does not lie
-in the first window, and it is not reported if the channel's next descriptor
+once, even one that straddles two windows. A window reports a P1 that ends
+in it, whether or not the next descriptor continues the stream. A P1 whose
+peak lies in the next window is held for that window, because it does not
+lie in this one, and it is not reported if the channel's next descriptor
 does not continue the stream. A P1 that ends a few tens of samples after a
-boundary can be reported by the earlier window, with a position up to a few
-tens of samples before the P1's last sample (``doc/numerics/p1.rst``,
+boundary can be reported by the earlier window, at a position up to a few
+tens of samples before the P1's last sample. A P1 that a second P1 follows
+closely in the same window can go unreported (``doc/numerics/p1.rst``,
 Reports across windows).
 
 When a P1 is found, the status word's p1 bit is 1 and P1_POSITION holds the

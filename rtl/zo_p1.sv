@@ -27,7 +27,6 @@ module zo_p1 (
   localparam int POSTFIX_LAG = 482;
   localparam int ALIGN_DELAY = 964;
   localparam int FILL_LIMIT = 2 * PREFIX_LAG;
-  localparam int END_SHIFT = 4;
   localparam int LEAD_SHIFT = 4;
 
   // Symbol control on the free clock
@@ -129,13 +128,6 @@ module zo_p1 (
   logic [15:0]        index;
   logic [23:0]        peak_metric;
   logic               last_update;
-  logic [25:0]        near_metric;
-  logic [25:0]        near_part;
-  logic [25:0]        near_peak;
-  logic [25:0]        near_sum;
-  logic [25:0]        near_carry;
-  logic [25:0]        near_total;
-  logic               peak_near;
   logic               peak_early;
 
   logic [15:0]        lead_start;
@@ -247,11 +239,10 @@ module zo_p1 (
     end
   end
 
-  // Report a peak that has fallen by the end of the window, or that no
-  // larger prefix output follows. In the first 482 samples after a report
-  // the peak is the falling side of the reported P1.
+  // Report a peak that no larger prefix output follows. In the first 482
+  // samples after a report the peak is the falling side of the reported P1.
   assign above = peak_metric > cfg_p1_thresh[31:8];
-  assign report = above && (!peak_near || lead_within) && (!reported || !peak_early);
+  assign report = above && lead_within && (!reported || !peak_early);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -676,17 +667,7 @@ module zo_p1 (
     corr_held_q <= corr_q;
   end
 
-  // Test metric + metric / 16 >= peak with one carry-save step
-  assign near_metric = 26'(metric_held);
-  assign near_part = 26'(metric_held[23:END_SHIFT]);
-  assign near_peak = ~26'(peak_metric);
-  assign near_sum = near_metric ^ near_part ^ near_peak;
-  assign near_carry = {(near_metric[24:0] & near_part[24:0]) | (near_metric[24:0] & near_peak[24:0])
-                       | (near_part[24:0] & near_peak[24:0]), 1'b1};
-  assign near_total = near_sum + near_carry;
-
-  // Keep the first largest metric of the symbol, and whether the latest
-  // sample comes within 1/16 of it
+  // Keep the first largest metric of the symbol
   always_ff @(posedge datapath_clk) begin
     if (!rst_n || starting) begin
       index <= '0;
@@ -695,14 +676,12 @@ module zo_p1 (
       p1_corr_i <= '0;
       p1_corr_q <= '0;
       last_update <= 1'b0;
-      peak_near <= 1'b0;
       peak_early <= 1'b1;
       peak_level <= '0;
     end else begin
       last_update <= valid[14] && index == n_in - 16'd1;
       if (valid[14]) begin
         index <= index + 16'd1;
-        peak_near <= !near_total[25];
         if (metric_held > peak_metric) begin
           peak_metric <= metric_held;
           p1_pos <= index;

@@ -168,22 +168,28 @@ peak's metric::
    level = |Re P12[p - 964]| + |Im P12[p - 964]|     p the address of the peak
 
 ``level`` is 0 when the fill count had masked the delayed output. A symbol
-whose peak is above the threshold reports it when both of these hold:
+reports its peak when all of these hold:
 
-* The metric has fallen by the end of the symbol, or no larger prefix lies
-  ahead. The metric has fallen when the last sample's metric plus that
-  metric shifted right by 4 bits is below the peak. No larger prefix lies
-  ahead when ``lead <= level + (level >> 4)``.
+* The peak is above the threshold.
+* No larger prefix lies ahead, ``lead <= level + (level >> 4)``.
 * The previous window reported no P1, or the peak lies at index 482 or
   later.
 
 A P1 that ends in the symbol leaves only the falling side of its prefix
 correlation in the last 964 outputs, so the symbol reports it whether or not
-its metric has fallen. When the first condition fails, the prefix
-correlation of a larger metric lies ahead. The P1 then ends in the next
-window, the symbol holds its peak, and the next window reports the P1. A held
-P1 does not lie in the symbol, and it is not reported if the channel's next
-descriptor does not continue the stream.
+the next descriptor continues the stream. When the prefix ahead is larger,
+the P1 of that prefix has its peak in the next window, and the symbol holds
+its own peak for that window. Such a P1 does not lie in the symbol, and it
+is not reported if the channel's next descriptor does not continue the
+stream.
+
+The look-ahead cannot tell the prefix of a P1 in the next window from that
+of a second P1 later in the same symbol. When a second P1 starts at least 542
+samples before the symbol's end and its prefix output within the symbol
+exceeds the first P1's level by more than 1/16, the symbol holds the first
+P1's peak. No window reports the first P1 then, and a continued window
+reports the second. Two P1 symbols of equal level that start 3,100 samples
+apart at 400 RMS noise can be enough for this.
 
 The falling side of a P1 lasts 482 samples after its peak, so a peak within
 the first 482 samples after a report is that side. It can also be the true
@@ -194,42 +200,46 @@ later window does not report it again.
 
 The previous window is the one whose sums the symbol continues (see Context
 and restore). For a new stream it counts as a window that reported no P1.
-The margin of 1/16 in both tests covers the steps and dips of the rising
-metric and of the prefix output, where the 12-bit outputs, the
-``|Re| + |Im|`` measure and the noise can leave a sample below the one
-before.
+The margin of 1/16 covers the steps and dips of the prefix output, where the
+12-bit outputs, the ``|Re| + |Im|`` measure and the noise can leave a sample
+below the one before.
 
-The rule was checked on 4,092 placements of the model. The last sample of a
-P1 was placed from 481 samples before to 541 samples after a boundary of
-back-to-back 4K guard 1/32 windows, 1,023 times at each of four noise levels
-(400, 1,200, 2,000 and 3,000 RMS on each of I and Q beside a P1 of about
-+-8,000), at a carrier offset of 0.30 spacings, with a threshold of
-12,000 x 256 (4,000 x 256 at the highest noise). Every P1 that ended before
-the boundary was reported by the earlier window. The metric's own peak lies
-up to 5 samples from the P1's last sample at the lowest noise and up to 41
-at the highest, and the report positions below are given from the last
-sample:
+The rule was checked on the model with a P1 of about +-8,000 at a carrier
+offset of 0.30 spacings, at four noise levels (400, 1,200, 2,000 and 3,000
+RMS on each of I and Q) and a threshold of 12,000 x 256 (4,000 x 256 at the
+highest noise). At each noise level, 1,023 streams of three back-to-back 4K
+guard 1/32 windows placed the P1's last sample from 481 samples before to
+541 samples after the boundary of the second and third window. A report
+within 600 samples of the P1's last sample counts as a report of the P1.
+The metric's own peak lies up to 5 samples from the P1's last sample at the
+lowest noise and up to 41 at the highest, and the report positions below
+are given from the last sample:
 
-=======  ==============  ============  ==============================
-noise    P1 reported     at the last   reports, samples from the
-         once in range   sample        last sample
-=======  ==============  ============  ==============================
-400      1,023           72%           -35 to +2
-1,200    1,023           65%           -62 to +4
-2,000    1,023           47%           -64 to +14
-3,000    993             28%           -63 to +39
-=======  ==============  ============  ==============================
+=======  ==============  ============  ==============  ==============
+noise    P1 reported     at the last   reports, from   other reports
+         once            sample        the last sample
+=======  ==============  ============  ==============  ==============
+400      1,023           72%           -35 to +2       0
+1,200    1,023           65%           -62 to +4       0
+2,000    1,023           47%           -64 to +14      0
+3,000    1,023           29%           -63 to +39      11
+=======  ==============  ============  ==============  ==============
 
-At the highest noise, the earlier window reported 30 P1 symbols that ended
-176 to 540 samples after the boundary on the rising side of their metric or
-on noise, 200 to 1,044 samples before their last sample, and the later
-window reported 4 of them again near the peak. On 420 single windows with
-restart at 30 dB SNR, each holding a P1 that ended 0 to 20 samples before
-the window's last sample, every P1 was reported, 309 at its last sample and
-the others within 4 samples of it. As many such windows at each of the four
-noise levels above were all reported. A look-ahead margin of 1/32 lost
-3 of them at the highest noise, and one of 1/8 reported P1 symbols up to 79
-samples before their last sample.
+No P1 was lost or reported twice, and every P1 that ended before the
+boundary was reported by the earlier window. The earlier window also
+reported 31 to 34 P1 symbols at each level that ended up to 61 samples
+after the boundary. At the highest noise the threshold lies within reach of
+noise alone, and 11 reports fell more than 600 samples from the P1, 9 of
+them in the first window, which holds only noise.
+
+On single windows with restart, each holding a P1 that ended 0 to 20
+samples before the window's last sample, 420 windows at 30 dB SNR and 420
+at each of the four noise levels above, every P1 was reported. At 30 dB SNR
+309 of them were reported at the last sample and the others within 4
+samples of it, and at the highest noise all were within 27 samples. A
+look-ahead margin of 1/32 lost 4 of these P1 symbols at the highest noise,
+and one of 1/8 reported P1 symbols up to 98 samples before their last
+sample.
 
 The loops add the P1 term to F only at a report, so a P1 that is reported
 once changes F once.
@@ -342,8 +352,7 @@ stage  content
        ``|Re| + |Im|`` of the undelayed and of the delayed prefix output
 13     combined value, ``lead``
 14     metric and rounded ``c``
-15     peak with its ``level``, and the metric of the latest sample against
-       the peak
+15     peak with its ``level``
 16     ``lead`` against ``level + (level >> 4)``, after the last sample
 =====  ====================================================================
 

@@ -20,7 +20,6 @@ SUM_SHIFT = 8
 SUM_LIMIT = 2047
 CORR_SHIFT = 8
 THRESH_SHIFT = 8
-END_SHIFT = 4
 LEAD_SHIFT = 4
 
 # First octant of the shift phasor, round(64 cos) and round(64 sin) of 2 pi j / 1024
@@ -160,12 +159,10 @@ def run(rs16, base, ctx, thresh, channel=0, restart=False):
     aligned = int(np.abs(delayed[pos]).sum())
     ahead = lead > aligned + (aligned >> LEAD_SHIFT)
 
-    # Report a peak that has fallen by the end of the window or has no larger
-    # prefix ahead, unless it is the falling side of the previous report
-    peak = int(metric[pos])
-    above = peak > (int(thresh) >> THRESH_SHIFT)
-    at_end = int(metric[-1]) + (int(metric[-1]) >> END_SHIFT) >= peak
-    found = above and not (at_end and ahead) and (not reported or pos >= POSTFIX_LAG)
+    # Report a peak with no larger prefix ahead, unless it is the falling
+    # side of the previous report
+    above = int(metric[pos]) > (int(thresh) >> THRESH_SHIFT)
+    found = above and not ahead and (not reported or pos >= POSTFIX_LAG)
 
     new_ctx = {
         "owner": channel,
