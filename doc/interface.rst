@@ -166,10 +166,14 @@ and the pilot estimates are reported but left out of the loops, so if you
 issue a channel's acquisition descriptors back to back (restart on the first,
 sample address advanced by ``(Ng + N) / 8`` words, ``adj`` at 0), the
 detector sees one continuous stream and reports each P1 once, even one that
-straddles two windows. A window whose P1 metric has not
-fallen by its end leaves the report to the next window, which then gives a
-position up to a few tens of samples after the peak. A P1 held in this way is
-not reported if the channel's next descriptor does not continue the stream.
+straddles two windows. A window reports a P1 that ends in it, whether or not
+the next descriptor continues the stream. A P1 whose peak lies in the next
+window is held for that window, because it does not lie in this one, and it
+is not reported if the channel's next descriptor does not continue the
+stream. A P1 that ends a few tens of samples after a boundary can be reported
+by the earlier window, at a position up to a few tens of samples before the
+P1's last sample. A P1 that a second P1 follows closely in the same window
+can go unreported (:doc:`numerics/p1`, Reports across windows).
 
 When a P1 is found, the status word's p1 bit is 1 and P1_POSITION holds the
 coarse timing estimate, with the channel and tag of that symbol. The metric
