@@ -30,6 +30,7 @@ module tb_p1;
   logic [31:0] samples [0:MAX_SAMPLES-1];
 
   localparam int LATE = 32;
+  localparam int EARLY = 64;
   localparam int PEAK_BEFORE = 8;
   localparam int PEAK_AFTER = 21;
   localparam int MODEL_PEAK = 1;
@@ -180,19 +181,23 @@ module tb_p1;
     end
 
     // Check the group's reports against its P1 peak. A peak from the model
-    // is met exactly or at the first sample of a later window at most LATE
-    // after it, and a placed peak from PEAK_BEFORE before to PEAK_AFTER after.
+    // is met exactly, at the first sample of a later window at most LATE
+    // after it, or, when it lies beyond the reporting window, at most EARLY
+    // before it. A placed peak is met from PEAK_BEFORE before to PEAK_AFTER
+    // after, or with the same EARLY allowance beyond the reporting window.
     if (field[10] != 0) begin
       if (p1_found) begin
         group_reports++;
         report = field[2] + 32'(p1_pos);
         if (field[10] == MODEL_PEAK &&
-            !(report == field[11] || (p1_pos == 16'd0 && report > field[11] && report - field[11] <= LATE))) begin
+            !(report == field[11] || (p1_pos == 16'd0 && report > field[11] && report - field[11] <= LATE)
+              || (field[11] >= field[2] + field[3] && report < field[11] && field[11] - report <= EARLY))) begin
           $display("p1 tb:   MISMATCH report at %0d, the P1 peak is at %0d", report, field[11]);
           errors++;
         end
         if (field[10] == PLACED_PEAK &&
-            !(int'(report) - int'(field[11]) >= -PEAK_BEFORE && int'(report) - int'(field[11]) <= PEAK_AFTER)) begin
+            !(int'(report) - int'(field[11]) >= -PEAK_BEFORE && int'(report) - int'(field[11]) <= PEAK_AFTER)
+            && !(field[11] >= field[2] + field[3] && report < field[11] && field[11] - report <= EARLY)) begin
           $display("p1 tb:   MISMATCH symbol %0d: report at %0d, %0d from the placed P1 peak at %0d, allowed -%0d to +%0d",
                    number, report, int'(report) - int'(field[11]), field[11], PEAK_BEFORE, PEAK_AFTER);
           errors++;

@@ -24,6 +24,11 @@ BOUNDARY_OFFSET = 0.30 / 1024
 BOUNDARY_BASE = 60000
 LATE = 32
 
+# A P1 that ends a few tens of samples after a window boundary can be
+# reported by the earlier window, before its last sample. p1.rst gives such
+# reports up to 64 samples early at its highest noise.
+EARLY = 64
+
 # P1 placed in the stimulus at 30 dB SNR. A report may lie up to 8 samples
 # before the placed peak, because the noise and the random P1 data move the
 # largest metric by a few samples (a mean of 1.6 at the nominal level in
@@ -100,14 +105,17 @@ def boundary_group(name, seed, peak):
     return windows, base + peak
 
 
-def allowed(report, peak, base):
-    """A report lies at the peak, or at the first sample of a later window at most LATE after it."""
-    return report == peak or (report == base and 0 < report - peak <= LATE)
+def allowed(report, peak, base, end):
+    """A report lies at the peak, at the first sample of a later window at most
+    LATE after it, or in an earlier window at most EARLY before it."""
+    return (report == peak or (report == base and 0 < report - peak <= LATE)
+            or (peak >= end and 0 < peak - report <= EARLY))
 
 
-def near(report, peak):
-    """A report lies from PEAK_BEFORE before to PEAK_AFTER after the placed peak."""
-    return -PEAK_BEFORE <= report - peak <= PEAK_AFTER
+def near(report, peak, end):
+    """A report lies from PEAK_BEFORE before to PEAK_AFTER after the placed
+    peak, or at most EARLY before a peak that lies beyond the reporting window."""
+    return -PEAK_BEFORE <= report - peak <= PEAK_AFTER or (peak >= end and 0 < peak - report <= EARLY)
 
 
 def schedule():
@@ -221,11 +229,11 @@ def main():
             rule, peak, last = spec
             if found:
                 reports += 1
-                if rule == MODEL_PEAK and not allowed(base + pos, peak, base):
+                if rule == MODEL_PEAK and not allowed(base + pos, peak, base, base + n_in):
                     print(f"p1 vectors:   MISMATCH symbol {number}: model reports at {base + pos}, "
                           f"the peak is at {peak}")
                     misses += 1
-                if rule == PLACED_PEAK and not near(base + pos, peak):
+                if rule == PLACED_PEAK and not near(base + pos, peak, base + n_in):
                     print(f"p1 vectors:   MISMATCH symbol {number}: model reports at {base + pos}, "
                           f"{base + pos - peak:+d} from the placed peak at {peak}, "
                           f"allowed -{PEAK_BEFORE} to +{PEAK_AFTER}")
