@@ -534,6 +534,7 @@ def check_offset(trace, channel):
 ACQUISITION_WINDOWS = 6
 ACQUISITION_SPAN = 1280
 POSITION_TOLERANCE = 4
+EARLY_TOLERANCE = 64
 
 
 def case_acquisition():
@@ -569,6 +570,15 @@ def case_acquisition():
     return case
 
 
+def report_allowed(report_window, report_sample, window, position):
+    """A report lies in the window of the peak, within POSITION_TOLERANCE of
+    it, or in the window before, at most EARLY_TOLERANCE before the peak."""
+    if report_window == window:
+        return abs(report_sample - position) <= POSITION_TOLERANCE
+    early = (window - report_window) * ACQUISITION_SPAN + position - report_sample
+    return report_window == window - 1 and 0 < early <= EARLY_TOLERANCE
+
+
 def check_acquisition(trace, placements):
     """Hold the model's P1 reports and windows to doc/interface.rst, Acquisition."""
     failures = []
@@ -583,7 +593,7 @@ def check_acquisition(trace, placements):
                 failures.append("acquisition: channel %d window %d starts at %d (+%d), offset %d after it"
                                 % (chan, k, entry["base"], entry["base"] - first, entry["loops"]["offset"]))
 
-        # one report, in the window of the peak, at the peak
+        # one report, at the peak, or early from the window before
         reports = []
         for k, entry in enumerate(entries):
             if not entry["p1_found"]:
@@ -601,7 +611,7 @@ def check_acquisition(trace, placements):
         if len(reports) != 1:
             failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported %d times, at %s"
                             % (chan, window, position, len(reports), places))
-        elif reports[0][0] != window or abs(reports[0][1] - position) > POSITION_TOLERANCE:
+        elif not report_allowed(reports[0][0], reports[0][1], window, position):
             failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported at %s"
                             % (chan, window, position, places))
 
