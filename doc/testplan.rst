@@ -141,17 +141,27 @@ run               case          ports                                 checks    
                                                                       loads past 16 bits
 ``acquisition``   acquisition   random latency, posted writes         back-to-back 1K acquisition windows on
                                                                       three channels, each P1 near a window
-                                                                      boundary reported once
+                                                                      boundary reported once, then the case
+                                                                      acquisition_cp on four other channels
 ================  ============  ====================================  ============================================  ==========
 
-The run ``acquisition_cp`` (case acquisition_cp, random latency, posted
-writes) issues eight back-to-back 1K acquisition windows on each of four
-channels with the 1K CP table loaded, so that the pilot unit compares every
-window with the previous one. After each status word with p1 set it reads
-P1_POSITION, and it requires each P1 of ``p1.hex`` to be reported exactly
-once, within 4 samples of its peak. The sign-off bench takes at most twelve
-runs and ``design.json`` lists the twelve above, so you start this one alone
-with ``+test=acquisition_cp``.
+The case acquisition_cp issues eight back-to-back 1K acquisition windows on
+each of four channels with the 1K CP table loaded, so that the pilot unit
+compares every window with the previous one. After each status word with p1
+set the bench reads P1_POSITION, and it requires each P1 of ``p1.hex`` to be
+reported exactly once, within 4 samples of its peak. The sign-off bench takes
+at most twelve runs, so the ``acquisition`` run goes on with this case in the
+same simulation, and ``+test=acquisition_cp`` runs it alone.
+
+Between the two cases the block is not reset. The bench clears ENABLE, checks
+that the engine is idle, reloads the memory image and applies the second
+case's ``config.hex``, CP window included, as you would between two jobs.
+Each case's SYMBOL_COUNT is checked against the count at its start, and
+DROP_COUNT stays 0 throughout. A restart clears a channel's loops, guard and
+pilot context and the P1 continuation, but keeps its derotator phase and
+resampler position, so the second case starts as from reset only on channels
+that the first one did not use. The bench stops with an error if the two
+cases share a channel.
 
 Register run
 ~~~~~~~~~~~~
@@ -403,5 +413,6 @@ To run it by hand, build it into your own folder:
      tb/zo_tb_memory.sv tb/zo_tb_ahb.sv tb/zurna_tb.sv
    <folder>/Vzurna_tb +test=workload +period_ns=0.888889
 
-``+case=<name>`` runs a test on another case, and ``+seed=<n>`` sets the
-random stalls, latencies and poison.
+``+case=<name>`` runs a test on another case, ``+then=<name>`` runs a
+second case after it in the same simulation (as ``acquisition`` does), and
+``+seed=<n>`` sets the random stalls, latencies and poison.

@@ -143,6 +143,8 @@ module zurna_tb;
   // run settings
   string test_name = "workload";
   string case_name = "";
+  string next_case = "";
+  string cases_run = "";
   int    seed = 1;
 
   // case files
@@ -175,6 +177,9 @@ module zurna_tb;
   int p1_count = 0;
   int p1_reports [0:62];
   int p1_queue [$];
+
+  // SYMBOL_COUNT when the case started
+  int symbol_count_base = 0;
 
   // register values written by the bench
   logic [31:0] reg_shadow [logic [15:0]];
@@ -332,6 +337,9 @@ module zurna_tb;
       desc_words[i] = '0;
       status_words[i] = '0;
     end
+    p1_count = 0;
+    largest_n = 0;
+    budget_total = 0;
     $readmemh({folder, "config.hex"}, config_words);
     $readmemh({folder, "desc.hex"}, desc_words);
     $readmemh({folder, "status.hex"}, status_words);
@@ -885,21 +893,65 @@ module zurna_tb;
       fail($sformatf("%0d of %0d status words received", status_next, desc_count));
     reg_expect(REG_STATE, 32'h0, "engine idle at the end");
     $display("summary: test %s case %s seed %0d, %0d descriptors, %0d status words, %0d carrier words, %0d reads, %0d writes (%0d intermediate), %0d forwarded, peak outstanding %0d, peak latency %0d, %0d cycles",
-             test_name, case_name, seed, accepted_total, status_total, carrier_total, read_requests, write_count,
+             test_name, cases_run, seed, accepted_total, status_total, carrier_total, read_requests, write_count,
              inter_writes, u_memory.forwarded, u_memory.outstanding_peak, u_memory.latency_peak, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
 
-  // a complete case with the port settings of the test
+  // P1 reports and counters of the case just run
+  task automatic check_case();
+    if (p1_count > 0)
+      check_p1_reports();
+    reg_expect(REG_SYMBOL_COUNT, symbol_count_base + desc_count, {"symbol count of case ", case_name});
+    reg_expect(REG_DROP_COUNT, 32'h0, {"drop count of case ", case_name});
+    $display("cycle %0d: case %s checked, %0d symbols, no drops, %0d P1 symbols", cycle, case_name, desc_count, p1_count);
+  endtask
+
+  // Take the idle block to the start of the next case as a user would: clear
+  // ENABLE, reload the memory and rewrite the configuration. A restart keeps
+  // a channel's derotator phase and resampler position, so the next case
+  // must use none of the channels of this one to start as from reset.
+  task automatic start_next_case();
+    bit used [0:7];
+    int shared = -1;
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_STATE, 32'h0, {"engine idle after case ", case_name});
+    for (int i = 0; i < 8; i++)
+      used[i] = 0;
+    for (int i = 0; i < desc_count; i++)
+      if (sym_valid[issue[i]])
+        used[sym_channel[issue[i]]] = 1;
+    symbol_count_base += desc_count;
+
+    // drop the bookkeeping of the case
+    restart_request = 1;
+    @(posedge clk);
+    @(posedge clk);
+    pick.delete();
+
+    case_name = next_case;
+    next_case = "";
+    cases_run = {cases_run, ", ", case_name};
+    load_case();
+    for (int j = 0; j < case_count && shared < 0; j++)
+      if (sym_valid[j] && used[sym_channel[j]])
+        shared = sym_channel[j];
+    if (shared >= 0)
+      fail($sformatf("case %s uses channel %0d of the case before it, whose derotator and resampler state a restart keeps",
+                     case_name, shared));
+    load_memory();
+    run_limit = cycle + 4 * budget_total + 200000;
+    $display("cycle %0d: block idle with ENABLE clear, memory reloaded for case %s", cycle, case_name);
+    configure(0);
+  endtask
+
+  // a complete case with the port settings of the test, and the case that follows it
   task automatic test_case();
     boot();
     configure(0);
     run_all(case_name);
-    if (p1_count > 0)
-      check_p1_reports();
-    reg_expect(REG_SYMBOL_COUNT, desc_count, "symbol count");
-    reg_expect(REG_DROP_COUNT, 32'h0, "drop count");
+    check_case();
     if (test_name == "workload") begin
       $display("fixed costs of the 4K symbols (largest): descriptor to first read %0d, first read to first carrier write %0d, first to last carrier write %0d, last carrier write to status %0d, descriptor to status %0d",
                cost_read_max, cost_first_write_max, cost_write_span_max, cost_tail_max, cost_status_max);
@@ -910,6 +962,11 @@ module zurna_tb;
         fail("the sizes case has no 32K symbol");
       $display("32K symbol: %0d cycles to the last carrier, symbol time %0d cycles", cycles_32k, SYMBOL_TIME_32K);
       $display("FIGURE engine_share_32k_pct %0.1f", 100.0 * 8.0 * cycles_32k / SYMBOL_TIME_32K);
+    end
+    if (next_case != "") begin
+      start_next_case();
+      run_all(case_name);
+      check_case();
     end
     finish_run();
   endtask
@@ -1526,8 +1583,17 @@ module zurna_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    cases_run = case_name;
+
+    // The acquisition run goes on with the acquisition_cp case, because the sign-off bench takes twelve runs at most
+    if (test_name == "acquisition")
+      next_case = "acquisition_cp";
+    void'($value$plusargs("then=%s", next_case));
     u_memory.seed(seed);
-    $display("test %s, case %s, seed %0d", test_name, case_name, seed);
+    if (next_case != "")
+      $display("test %s, case %s then case %s, seed %0d", test_name, case_name, next_case, seed);
+    else
+      $display("test %s, case %s, seed %0d", test_name, case_name, seed);
 
     // port behaviour of each test
     case (test_name)
