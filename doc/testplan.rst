@@ -355,7 +355,7 @@ mutant                                   verdict   caught by         reason or c
 ``rtl/zo_p1.sv:215``, the P1 done flag   survives                    P1 finishes thousands of cycles before the
 stuck at 1 in the hold arm                                           FFT, so no port sees the early flag, as
                                                                      described below
-``rtl/zo_p1.sv:524``, ``valid[8]``      survives  unit test ``p1``  an extra read of ``u_align`` in every cycle of
+``rtl/zo_p1.sv:524``, ``valid[8]``       survives  unit test ``p1``  an extra read of ``u_align`` in every cycle of
 stuck at 1 in ``align_enable``                     (not a sign-off   the symbol whose read address ends in slot 3;
 (control draw, since release 1.1)                  bench)            no output uses the data, so no port shows it.
                                                                      Up to release 1.0 sign-off set it aside as a

@@ -215,15 +215,15 @@ The metric's own peak lies up to 5 samples from the P1's last sample at the
 lowest noise and up to 41 at the highest, and the report positions below
 are given from the last sample:
 
-=======  ==============  ============  ==============  ==============
-noise    P1 reported     at the last   reports, from   other reports
-         once            sample        the last sample
-=======  ==============  ============  ==============  ==============
-400      1,023           72%           -35 to +2       0
-1,200    1,023           65%           -62 to +4       0
-2,000    1,023           47%           -64 to +14      0
-3,000    1,023           29%           -63 to +39      11
-=======  ==============  ============  ==============  ==============
+=======  ===========  ===========  ===============  =============
+noise    P1 reported  at the last  reports, from    other reports
+         once         sample       the last sample
+=======  ===========  ===========  ===============  =============
+400      1,023        72%          -35 to +2        0
+1,200    1,023        65%          -62 to +4        0
+2,000    1,023        47%          -64 to +14       0
+3,000    1,023        29%          -63 to +39       11
+=======  ===========  ===========  ===============  =============
 
 No P1 was lost or reported twice, and every P1 that ended before the
 boundary was reported by the earlier window. The earlier window also
