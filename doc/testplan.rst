@@ -139,9 +139,10 @@ run               case          ports                                 checks    
 ``offset``        offset        random latency, posted writes         34 1K symbols whose ``adj`` of -128 drives
                                                                       the offset to saturation and the next
                                                                       loads past 16 bits
-``acquisition``   acquisition   random latency, posted writes         back-to-back 1K acquisition windows on
-                                                                      three channels, each P1 near a window
-                                                                      boundary reported once, then the case
+``acquisition``   acquisition   random latency, posted writes         back-to-back acquisition windows on four
+                                                                      channels, each P1 near a window boundary
+                                                                      reported once, a 2K first window that
+                                                                      reports a P1 near its end, then the case
                                                                       acquisition_cp on four other channels
 ================  ============  ====================================  ============================================  ==========
 
@@ -372,6 +373,12 @@ stuck at 1 in ``align_enable``                     (not a sign-off   the symbol 
 ``rtl/zo_cordic.sv:47``, bit 22 of       caught    ``pilots``        the lower pilot sum of the second 16K symbol
 ``x_in`` lost from the CORDIC's zero                                 is exactly (2\ :sup:`22`, 0), and ``drift``
 test                                                                 reads 75 instead of 76
+``rtl/zo_p1.sv:268``, ``starting``       caught    ``acquisition``   the 2K first window of channel 7 has no
+stuck at 1 in ``starting && !restore``                               restored context and reports a P1 that ends
+(control draw)                                                       60 samples before its end. The mutant drops
+                                                                     that window's report flag, so the next window
+                                                                     reports the falling side of the same P1 and
+                                                                     its status word differs
 ``rtl/zo_reset_sync.sv:24``,             caught    ``fabric_reset``  an ERROR response cut in its first cycle by
 ``scan_mode`` stuck at 1 as the select                               the fabric reset ends at once instead of
 of ``port_rst_n`` in the fabric reset                                showing its second cycle

@@ -545,38 +545,52 @@ def case_acquisition():
     # 1, 20 samples before one on channel 4 and 130 samples after one on
     # channel 6. Each row is channel, window and sample of the peak, carrier
     # offset in 1K spacings and P1 seed.
-    placements = ((1, 3, 5, 0.30, 21), (4, 2, 1260, -0.25, 22), (6, 3, 130, 0.40, 23))
-    case = Case("acquisition", shift1=3, shift2=3, gain_t=0, gain_f=0, p1_thresh=12000 << 8, sizes=1)
+    #
+    # A window that starts without restored context can report only a P1
+    # that lies whole in it, 2,048 samples, so the first window of channel 7
+    # is a 2K guard 1/4 window as long as two 1K windows. It starts one window
+    # into the stream and reports a P1 that ends 60 samples before its end.
+    # The next window continues the stream on the falling side of that P1
+    # and must not report it again.
+    placements = ((1, 3, 5, 0.30, 21), (4, 2, 1260, -0.25, 22), (6, 3, 130, 0.40, 23),
+                  (7, 1, 1220, -0.15, 24))
+    wide = 7
+    case = Case("acquisition", shift1=3, shift2=3, gain_t=0, gain_f=0, p1_thresh=12000 << 8, sizes=2)
     case.clear_cp_table(0)
     word = 16
     carrier = 20000
     tag = 0
     for chan, window, position, spacings, seed in placements:
+        lead = int(chan == wide)
         waveform = p1.waveform(scale=8000, seed=seed)
         p1_signal = (waveform[:, 0] + 1j * waveform[:, 1]) / 8.0 / SAMPLE_RMS
-        start = window * ACQUISITION_SPAN + position - (p1_signal.size - 1)
+        start = (lead + window) * ACQUISITION_SPAN + position - (p1_signal.size - 1)
         assert 1000 <= start <= 3000
         stream = Channel(case, np.random.default_rng(seed), word, size=3, guard=4, symbols=1,
                          freq_bins=8 * spacings, insert=(start, p1_signal))
         word += stream.words
-        first = stream.symbol_word(0)
-        for index in range(ACQUISITION_WINDOWS):
-            case.descriptor(chan, 0, 6, first + index * ACQUISITION_SPAN // 8, carrier, tag=tag, acq=True,
+        first = stream.symbol_word(0) + lead * ACQUISITION_SPAN // 8
+        index = 0
+        while index < ACQUISITION_WINDOWS:
+            size = int(chan == wide and index == 0)
+            case.descriptor(chan, size, 6, first + index * ACQUISITION_SPAN // 8, carrier, tag=tag, acq=True,
                             restart=index == 0)
-            carrier += 128
+            carrier += 128 << size
+            index += 1 << size
             tag += 1
     assert word < 20000 and carrier <= 65536
     case.check = lambda trace: check_acquisition(trace, placements)
     return case
 
 
-def report_allowed(report_window, report_sample, window, position):
+def report_allowed(starts, report_window, report_at, peak):
     """A report lies in the window of the peak, within POSITION_TOLERANCE of
-    it, or in the window before, at most EARLY_TOLERANCE before the peak."""
+    it, or in the window before, at most EARLY_TOLERANCE before the peak.
+    starts, report_at and peak count samples from the first window."""
+    window = max(k for k, start in enumerate(starts) if start <= peak)
     if report_window == window:
-        return abs(report_sample - position) <= POSITION_TOLERANCE
-    early = (window - report_window) * ACQUISITION_SPAN + position - report_sample
-    return report_window == window - 1 and 0 < early <= EARLY_TOLERANCE
+        return abs(report_at - peak) <= POSITION_TOLERANCE
+    return report_window == window - 1 and 0 < peak - report_at <= EARLY_TOLERANCE
 
 
 def check_acquisition(trace, placements):
@@ -585,13 +599,17 @@ def check_acquisition(trace, placements):
     for chan, window, position, spacings, _ in placements:
         entries = [entry for entry in trace if entry["fields"]["chan"] == chan]
         first = 8 * entries[0]["fields"]["sample"]
-        peak = first + window * ACQUISITION_SPAN + position
+        peak = window * ACQUISITION_SPAN + position
 
         # windows back to back, none moved
+        starts = []
+        start = 0
         for k, entry in enumerate(entries):
-            if entry["base"] != first + k * ACQUISITION_SPAN or entry["loops"]["offset"] != 0:
+            if entry["base"] != first + start or entry["loops"]["offset"] != 0:
                 failures.append("acquisition: channel %d window %d starts at %d (+%d), offset %d after it"
                                 % (chan, k, entry["base"], entry["base"] - first, entry["loops"]["offset"]))
+            starts.append(start)
+            start += entry["fields"]["ng"] + entry["fields"]["n"]
 
         # one report, at the peak, or early from the window before
         reports = []
@@ -603,15 +621,15 @@ def check_acquisition(trace, placements):
             offset = register & 0x3FFFF
             offset -= (offset & 0x20000) << 1
             address = 8 * (entry["fields"]["sample"] - entry["fields"]["adj"]) + offset
-            reports.append((k, address - first - k * ACQUISITION_SPAN, found and register >> 31 == 1))
+            reports.append((k, address - first, found and register >> 31 == 1))
             if not reports[-1][2]:
                 failures.append("acquisition: channel %d window %d P1_POSITION 0x%08x belongs to another symbol"
                                 % (chan, k, register))
-        places = ", ".join("window %d sample %d" % (k, at) for k, at, _ in reports) or "nowhere"
+        places = ", ".join("window %d sample %d" % (k, at - starts[k]) for k, at, _ in reports) or "nowhere"
         if len(reports) != 1:
             failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported %d times, at %s"
                             % (chan, window, position, len(reports), places))
-        elif not report_allowed(reports[0][0], reports[0][1], window, position):
+        elif not report_allowed(starts, reports[0][0], reports[0][1], peak):
             failures.append("acquisition: channel %d P1 peaking at window %d sample %d reported at %s"
                             % (chan, window, position, places))
 
