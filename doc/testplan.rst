@@ -111,8 +111,10 @@ run               case          ports                                 checks    
                                                                       a 32K symbol that starts with a nonzero
                                                                       frequency word and hands its phase on
 ``p1``            p1            random latency, posted writes         acquisition with a P1 symbol in one 2K        R6
-                                                                      symbol and across two 1K symbols, on three
-                                                                      channels
+                                                                      symbol and across two 1K symbols, on four
+                                                                      channels, one P1 whose ``Im c`` is a
+                                                                      rounding tie at its peak, with F seen in
+                                                                      the carriers of the data symbol after it
 ``timing``        timing        random latency, posted writes         timing offsets, ``adj``, restart, fast        R5, R7
                                                                       sampling clock, channel hand-over, guard
                                                                       peaks 127 samples early and late
@@ -379,6 +381,11 @@ stuck at 1 in ``starting && !restore``                               restored co
                                                                      that window's report flag, so the next window
                                                                      reports the falling side of the same P1 and
                                                                      its status word differs
+``rtl/zo_p1_combine.sv:90``,             caught    ``p1``            the P1 of channel 4 has ``Im c`` ending in
+``combined_q[8]`` inverted in the                                    0x80 at its peak. The mutant rounds
+rounding of ``Im c`` to ``p1_corr_q``                                ``p1_corr_q`` the other way, F changes, and
+                                                                     every carrier of the data symbol after it
+                                                                     differs
 ``rtl/zo_reset_sync.sv:24``,             caught    ``fabric_reset``  an ERROR response cut in its first cycle by
 ``scan_mode`` stuck at 1 as the select                               the fabric reset ends at once instead of
 of ``port_rst_n`` in the fabric reset                                showing its second cycle

@@ -354,11 +354,14 @@ def case_p1():
     # P1 across two 1K acquisition symbols of other channels and frequency
     # offsets, each followed by a symbol that shows the P1 frequency step.
     # The seeds were chosen so that rounding ties in the correlator change the
-    # P1 result when they are rounded the wrong way.
+    # P1 result when they are rounded the wrong way. On channel 4 the low 8
+    # bits of Im c at the reported peak are exactly 0x80, a tie of the
+    # rounding to p1_corr_q, and the F that follows from it shows in every
+    # carrier of the data symbol.
     word = 16 + channel.words
     carrier = 20512
     tag = 3
-    for chan, offset, freq, seed in ((6, 100, -0.45, 474), (1, 230, 0.25, 4005)):
+    for chan, offset, freq, seed in ((6, 100, -0.45, 474), (1, 230, 0.25, 4005), (4, 382, -0.33, 5275)):
         waveform = p1.waveform(scale=8000, seed=seed)
         p1_signal = (waveform[:, 0] + 1j * waveform[:, 1]) / 8.0 / SAMPLE_RMS
         stream = Channel(case, np.random.default_rng(seed), word, size=0, guard=6, symbols=3, freq_bins=freq,
