@@ -344,7 +344,7 @@ Release 1.2 (function mends): the draw on the new RTL catches all 30 of
 its mutants, after one drawn mutant (``rtl/zo_fft.sv:147``, bit 1 of
 ``128 << size``, which is always 0) was proved equivalent and replaced; the P1 done flag of 1.0 is not in this draw. The
 control draw catches 19 of 20, and its survivor is ``valid[8]`` stuck at 1
-in ``u_p1.align_enable`` (now ``rtl/zo_p1.sv:588``), as below. The new
+in ``u_p1.align_enable`` (now ``rtl/zo_p1.sv:579``), as below. The new
 ``acquisition`` run catches a mutant of the P1 report rule. These are the
 function checks of commit b56af47's RTL, 539 s at ``-j 6``. The whole
 sign-off run of r26 (commit 77cd4cd, same RTL) gave the same figures:
@@ -358,7 +358,7 @@ mutant                                   verdict   caught by         reason or c
 ``rtl/zo_p1.sv:215``, the P1 done flag   survives                    P1 finishes thousands of cycles before the
 stuck at 1 in the hold arm                                           FFT, so no port sees the early flag, as
                                                                      described below
-``rtl/zo_p1.sv:524``, ``valid[8]``       survives  unit test ``p1``  an extra read of ``u_align`` in every cycle of
+``rtl/zo_p1.sv:579``, ``valid[8]``       survives  unit test ``p1``  an extra read of ``u_align`` in every cycle of
 stuck at 1 in ``align_enable``                     (not a sign-off   the symbol whose read address ends in slot 3;
 (control draw, since release 1.1)                  bench)            no output uses the data, so no port shows it.
                                                                      Up to release 1.0 sign-off set it aside as a
