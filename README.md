@@ -41,34 +41,48 @@ and run `make signoff` there: the commits after it change the RTL (the
 SRAM clock gates) and the flow (the tree keeps each gated SRAM on its gate,
 the swap stage's cell lookup, a GDS with a fixed date).
 
-**The RTL on `main` from commit b56af47 on is release 1.2's and is not
-signed off yet.** It mends six functional faults, each with a test that
-fails without the mend: the read position no longer wraps when `adj` moves
-a saturated offset (the loaded offset is 17 bits), an acquisition symbol's
-guard error no longer moves the window, a P1 across two back-to-back
-acquisition windows is reported once, the P1 coarse timing reaches the new
-register P1_POSITION (0x0120), the guard correlator's lag follows the
-resampler's step deviation, and a fabric reset under a waiting register
-access no longer applies data that no transfer carried (core writes now
-take 9 wait states, reads 7). Run r26 lays it out
-(`runs/r26_release_1_2.rst`, picture `runs/pictures/r26_layout.png`), and
-`make signoff SIGNOFF_FLAGS="-j 15 --record"` on r26's build at commit
-77cd4cd (whose RTL and flow are b56af47's) ended **SIGNOFF FAIL with one
+**The RTL on `main` from commit 7c6ed8b on is release 1.2's and is not
+laid out or signed off yet.** Release 1.2 mends ten functional faults, each
+with a test that fails without the mend. The first six came with the RTL
+of b56af47: the read position no longer wraps when `adj` moves a saturated
+offset (the loaded offset is 17 bits), an acquisition symbol's guard error
+no longer moves the window, a P1 across two back-to-back acquisition
+windows is reported once, the P1 coarse timing reaches the new register
+P1_POSITION (0x0120), the guard correlator's lag follows the resampler's
+step deviation, and a fabric reset under a waiting register access no
+longer applies data that no transfer carried (core writes now take 9 wait
+states, reads 7). The other four came with 7c6ed8b: acquisition symbols
+leave the pilot terms out of F and D as well, so back-to-back windows
+continue each other with the CP tables loaded; the guard lag correction is
+clamped to one sample and the stated sample range starts at
+`8 x (sample - adj) + offset - N - Ng - 1`; the lag correction is formed at
+the size of the symbols whose pilots set the step deviation, so a step
+learned on small symbols no longer costs a larger symbol its guard peak;
+and a window reports a P1 whose peak it holds, decided at its end from the
+prefix correlation, which leads the metric by 964 samples, so a P1 at the
+end of a window is no longer lost when the next descriptor does not
+continue the stream. Every unit test, the case check and the function
+checks of the sign-off command pass on 7c6ed8b's RTL with the tests of
+69e5c0a (`signoff run --only lock,design,bench,mutants,coverage`: bench 16
+of 16, coverage, mutants 30 of 30 and 19 of 20 control).
+
+Run r26 laid out b56af47's RTL (`runs/r26_release_1_2.rst`, picture
+`runs/pictures/r26_layout.png`), and `make signoff SIGNOFF_FLAGS="-j 15
+--record"` on r26's build at commit 77cd4cd ended **SIGNOFF FAIL with one
 failed check, `rtl`**: its search for renamed and merged registers stopped
 at its fixed 30 minutes in the whole run and reported 2,461 registers as
 differing, the tool fault seen in r16 to r20. Run alone on the same
 database, `rtl` passed all 7 items in 1,332 s. The other 27 checks passed
 in the whole run (frozen, antenna, rebuilt, levels, faults and record not
 applicable): setup +8.8 ps at SS, hold +1.0 ps at FF, TNS 0, DRC 0, LVS 7
-of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM.
-The `--release` run has not been run, so release 1.2 is not signed off and
-release 1.1 stays the signed-off design; `signoff/pending` now lists the
-`rtl` tool fault again, with the lone run standing in. The commits after
-77cd4cd change only the README, `doc/`, `runs/`, `signoff/pending` and a
-comment in `signoff/zurna_ofe.toml`. The sign-off
-configuration adds 3 mW for each SRAM macro to the power behind the IR
-check, as the specification asks, and the loop report fails on a negative
-loop slack.
+of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM. r26's
+figures below are those of the earlier RTL. Run r27 lays out 7c6ed8b's RTL
+with the same flow (`runs/r27_release_1_2.rst`); it has not reached the
+sign-off yet, so release 1.1 stays the signed-off design.
+`signoff/pending` lists the `rtl` tool fault, with r26's lone run standing
+in. The sign-off configuration adds 3 mW for each SRAM macro to the power
+behind the IR check, as the specification asks, and the loop report fails
+on a negative loop slack.
 
 There is one level: the block is hardened flat, so its flat timing is the
 sign-off timing itself.
@@ -213,7 +227,8 @@ before and after the SRAM clock gates.
 
 Closed:
 
-- release 1.2 laid out at full size (r26): `make signoff` at 77cd4cd passes
+- release 1.2's first RTL (b56af47) laid out at full size (r26): `make
+  signoff` at 77cd4cd passes
   every check but `rtl` (27 passed), and `rtl` alone on the same database
   passes; the project's own checks on the final database pass (clock
   balance, loops, scan shift through all 16 chains, SLVT 13.5%,
@@ -231,6 +246,19 @@ Closed:
   up to 107), and a fabric reset under a waiting access
   (`tests/unit/ports`, `tb_fabric_reset`); every unit test, the four-state
   reset simulation and the bench's 16 runs pass
+- release 1.2's second set of mends in RTL, model and documents (RTL of
+  7c6ed8b), each with a test that fails on b56af47's RTL: the pilot terms
+  left out of the loops on acquisition symbols (`tests/unit/control`, 6 of
+  98 directed loads failed; bench `test=acquisition`, which now runs the
+  case `acquisition_cp` after `acquisition`: 2 of 4 P1 symbols were not
+  reported once), the lag correction clamped to one sample and the stated
+  range (`tests/unit/guard`: reads up to 511 samples before the range
+  under large steps), the lag correction at the size that measured the
+  step (`tests/unit/guard`: terr -46 and -53 after 1K to 32K, now within
+  +-16), and the P1 report at the end of a window (`tests/unit/p1`: 21 of
+  30 single windows reported nothing); the bench's `acquisition` and `p1`
+  cases gained a channel each so that two mutants of the new P1 logic are
+  caught
 - the sign-off configuration sets `macro_mw` to 3 mW for both SRAM macros,
   so the IR check rests on the specification's SRAM power; the loop report
   fails a loop with negative slack in every target, and `check-loops-bad`
@@ -288,14 +316,15 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off: r26's `make signoff` (77cd4cd) ended
-  SIGNOFF FAIL on `rtl` alone, a tool fault now listed in `signoff/pending`
-  (below), and the `--release` run has not been run. The next step is the
-  `--release` run on a build of this commit, alone on the machine; with the
-  pending row a whole run whose `rtl` search stops again ends SIGNOFF OPEN,
-  which is not a sign-off either. Synthesis that keeps the flip-flops' names
-  (`signoff help logic`) may let the search end in time; it changes the
-  netlist and needs a new layout, and was not tried
+- release 1.2 is not signed off: 7c6ed8b's RTL is being laid out in r27,
+  which had not reached the sign-off when these figures were written. The
+  next steps are `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
+  build and then the `--release` run, each alone on the machine; with the
+  `rtl` pending row a whole run whose `rtl` search stops again ends
+  SIGNOFF OPEN, which is not a sign-off either. Synthesis that keeps the
+  flip-flops' names (`signoff help logic`) may let the search end in time;
+  the flow's synthesis already names each flip-flop after its register, and
+  no further change was tried
 - the `rtl` check's search stops at 30 minutes of wall clock in a whole
   run: it passed in every whole run from r21 to r25 at 15 cores, and failed
   in r26's (this machine ran the flow's stages 1.5 to 2 times slower than
@@ -306,15 +335,26 @@ Open:
   alone (36.86 mW in r25; 37.25 mW in r26 without the addition, by
   subtraction of the 24.0 mW). Which of the two figures that target
   applies to is not stated by the specification; both are given here
-- weaknesses of the release 1.2 mends, found in their tests: a P1 whose
-  metric has not fallen by the end of a window is left to the next window
-  and is lost if the channel's next descriptor does not continue the
-  stream, and such a report comes up to 21 samples after the peak (44 at
-  the highest noise simulated); the rule that reports a P1 once rests on
-  simulation of 1,600 placements at four noise levels, not on a proof;
-  P1_POSITION is one register for all channels, so you read it before the
-  next acquisition symbol ends; core register writes take two more wait
-  states
+- weaknesses of the release 1.2 mends, found in their tests and studies:
+  a P1 that ends up to about 60 samples after a window boundary is reported
+  by the earlier window, up to 41 samples before its last sample at the
+  unit test's 30 dB and up to 64 at the highest noise simulated (the tests
+  allow 64); a P1 whose peak lies in the next window is held for it and is
+  not reported if the channel's next descriptor does not continue the
+  stream; a P1 that a second P1 follows closely in the same window can go
+  unreported (two of equal level 3,100 samples apart in the unit test); at
+  3,000 RMS of noise 11 of 1,023 streams gave a report on noise alone; the
+  report rule rests on simulation of 4,092 boundary placements and 2,100
+  single windows of the model, not on a proof; back-to-back acquisition
+  windows continue each other only while the step deviation is 0, so issue
+  the first with restart; after a change to a larger size the lag
+  correction waits for a symbol of the new size to set the step, and at a
+  step gain above 0 that step still carries part of the smaller size's
+  error; the bench's catches of two P1 mutants rest on exact bit patterns
+  of their cases (a rounding tie of the P1 correlation), which no check
+  holds in place; P1_POSITION is one register for all channels, so you
+  read it before the next acquisition symbol ends; core register writes
+  take two more wait states
 - flock is 1 with ferr 0 on a symbol whose CP table is empty (count 0),
   seen in the `acquisition` case; noted, not changed
 - the SRAM clock gates' saving rests mostly on the kit's fakeram view,
