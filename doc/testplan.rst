@@ -352,6 +352,17 @@ mutants 100% and 95% of the control draw, coverage 99.00% of lines and
 98.28% of branches, bench 16 of 16, and gatesim 24 of 24 on the
 synthesized and the final netlist.
 
+Release 1.2 with the second set of mends (RTL of 7c6ed8b): the first draw
+on the new RTL left two new survivors, ``u_p1.starting`` stuck at 1 in the
+clear of ``u_p1.reported`` (control draw) and bit 8 of ``combined_q``
+inverted in the rounding of ``p1_corr_q`` (main draw). The ``acquisition``
+case's channel 7 and the ``p1`` case's channel 4 now catch them, as the
+table below gives. The function checks of commit 69e5c0a (the CI dry run's,
+376 s for the mutants) catch 30 of 30 in the main draw, one more proved
+equivalent, and 19 of 20 in the control draw, whose survivor is again
+``valid[8]``. Coverage is 98.74% of lines and 97.86% of branches, and the
+bench passes 16 of 16.
+
 =======================================  ========  ================  ==============================================
 mutant                                   verdict   caught by         reason or check
 =======================================  ========  ================  ==============================================
