@@ -326,15 +326,24 @@ are unchanged.
 Release 1.2, not declared
 -------------------------
 
-Run r26 (``runs/r26_release_1_2.rst``) laid out release 1.2's RTL (commit
-b56af47) with release 1.1's flow, constraints and floorplan. ``make
-signoff`` at commit 77cd4cd gave SIGNOFF FAIL with one failed check,
-``rtl``, whose search for renamed and merged registers stopped at its
-fixed 30 minutes in the whole run; run alone on the same database it
-passed all 7 items. The other 27 checks passed: setup +8.8 ps at SS, hold
-+1.0 ps at FF, IR drop 1.62% on VDD and 1.48% on VSS with 3 mW for each
-SRAM, the 4K symbol in 30,451 cycles, the 32K engine share 60.6%, and
-loops A and B in one cycle (+431.0 ps and +564.3 ps at the least). No
+Release 1.2 mends ten functional faults. The RTL of commit b56af47 mended
+six of them, and run r26 (``runs/r26_release_1_2.rst``) laid it out with
+release 1.1's flow, constraints and floorplan. ``make signoff`` at commit
+77cd4cd gave SIGNOFF FAIL with one failed check, ``rtl``, whose search for
+renamed and merged registers stopped at its fixed 30 minutes in the whole
+run; run alone on the same database it passed all 7 items. The other 27
+checks passed: setup +8.8 ps at SS, hold +1.0 ps at FF, IR drop 1.62% on
+VDD and 1.48% on VSS with 3 mW for each SRAM, the 4K symbol in 30,451
+cycles, the 32K engine share 60.6%, and loops A and B in one cycle
+(+431.0 ps and +564.3 ps at the least).
+
+The RTL of commit 7c6ed8b adds the other four mends: the loops leave the
+pilot terms out on acquisition symbols, the guard lag correction is clamped
+to one sample and formed at the size of the symbols whose pilots set the
+step deviation, and a window reports a P1 whose peak it holds. The stated
+sample range of a symbol now starts one sample earlier
+(:doc:`interface`, Symbol processing). Run r27
+(``runs/r27_release_1_2.rst``) lays this RTL out with the same flow. No
 ``--release`` run has been made, so release 1.1 stays the signed-off
 design.
 
