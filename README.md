@@ -177,12 +177,12 @@ ASAP7 kit and its fakeram macros come from the flow's platform folder.
 
 Build output goes to `build/`. `.ci/run` calls `make -j 2 ci`, which runs
 the sign-off function checks in one job beside the rest in the other. On a
-clean clone of 454a2ac (release 1.2's RTL; the later commits change only
+clean clone of 69e5c0a (the RTL of 7c6ed8b; the later commits change only
 the README, `doc/` and `runs/`) with an empty HOME it ended with `ci: done`
-after 4,581 s (76 minutes), with r26's repair on the routed wires at 14
-threads beside it on a machine about 1.5 times slower than r25's. Before, it
-took 2,259 s (38 minutes, rc 0) at
-d39fc56 with r25's first 38 minutes of flow beside it, and 2,310 s at
+after 2,871 s (48 minutes), with r27's clock tree and global route stages
+beside it. Before, it took 4,581 s (76 minutes) at 454a2ac with r26's
+repair on the routed wires at 14 threads beside it, 2,259 s (38 minutes)
+at d39fc56 with r25's first 38 minutes of flow beside it, and 2,310 s at
 419c37a with the machine otherwise idle (b968334, before the SRAM clock
 gates: 1,434 s). The function checks end after about 200 s; the rest is the
 serial part, whose synthesis and placement of the full design take most of
