@@ -90,6 +90,14 @@ r26   b56af47,     release 1.2     +8.8      0           +1.0     0         0   
                    alone: PASS);
                    not signed off
                    (SS, signoff)
+r27   7c6ed8b      release 1.2     +4.0      0           +1.5     0         0      19,823       :doc:`r27_release_1_2`
+                   RTL with the                          (FF)                      (placed)
+                   second mends;
+                   flow to views
+                   only, no
+                   sign-off yet
+                   (SS, flow's
+                   extraction)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -117,3 +125,4 @@ r26   b56af47,     release 1.2     +8.8      0           +1.0     0         0   
    r24_power_release
    r25_release_1_1
    r26_release_1_2
+   r27_release_1_2

@@ -76,9 +76,15 @@ database, `rtl` passed all 7 items in 1,332 s. The other 27 checks passed
 in the whole run (frozen, antenna, rebuilt, levels, faults and record not
 applicable): setup +8.8 ps at SS, hold +1.0 ps at FF, TNS 0, DRC 0, LVS 7
 of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM. r26's
-figures below are those of the earlier RTL. Run r27 lays out 7c6ed8b's RTL
-with the same flow (`runs/r27_release_1_2.rst`); it has not reached the
-sign-off yet, so release 1.1 stays the signed-off design.
+figures below are those of the earlier RTL. Run r27 laid out 7c6ed8b's
+RTL with the same flow to the final GDS and views (`make flow-final` at
+7c6ed8b, 4 hours 46 minutes, picture `runs/pictures/r27_layout.png`,
+record `runs/r27_release_1_2.rst`): on the flow's own extracted wires,
+setup +4.0 ps at SS after three threshold swaps and hold +1.5 ps at FF,
+router violations 0, SLVT 13.9%, utilization 54.3%. The swap stage left
+`hclk` 47.7 ps behind `clk` at SS, over the project's own bound of 40 ps.
+No sign-off run has been made on r27's build, so release 1.1 stays the
+signed-off design.
 `signoff/pending` lists the `rtl` tool fault, with r26's lone run standing
 in. The sign-off configuration adds 3 mW for each SRAM macro to the power
 behind the IR check, as the specification asks, and the loop report fails
@@ -316,9 +322,12 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off: 7c6ed8b's RTL is being laid out in r27,
-  which had not reached the sign-off when these figures were written. The
-  next steps are `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
+- release 1.2 is not signed off: r27 laid 7c6ed8b's RTL out to the final
+  GDS and views, but no `make signoff` or `--release` run has been made on
+  it, and its `hclk` is 47.7 ps behind `clk` at SS in the swap stage's
+  figures, over the clock balance check's 40 ps. The next steps are a
+  change to the `hclk` alignment if the check fails on the final database,
+  then `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
   build and then the `--release` run, each alone on the machine; with the
   `rtl` pending row a whole run whose `rtl` search stops again ends
   SIGNOFF OPEN, which is not a sign-off either. Synthesis that keeps the
