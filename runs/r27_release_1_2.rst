@@ -173,10 +173,34 @@ GDS):
 
 .. image:: pictures/r27_layout.png
 
+Own checks on the final database
+--------------------------------
+
+``make clock-report-final loops-final scan-shift-final`` and ``make
+check-clock-balance`` on r27's final database with its extracted wires
+(15:00 to 15:09):
+
+* clock report: ``clk`` 323.6 to 389.9 ps at SS (mean 360.2, skew
+  66.3 ps; r26 73.7 ps), 223.4 to 276.2 ps at FF (52.8 ps); ``hclk`` 398.7
+  to 430.8 ps at SS (mean 407.5, skew 32.0 ps), 225.6 to 242.9 ps at FF
+* loops: PASS, A +467.5 ps, B +578.8 ps (guard), +642.8 ps (P1 prefix),
+  +639.6 ps (P1 postfix); worst register-to-itself path +56.2 ps
+  (``u_p1/peak_metric[10]``)
+* scan shift through every chain of the final netlist: PASS, 16 chains of
+  1,351 or 1,352 flops
+* clock balance: **FAIL**::
+
+    check_clock_balance: SS mean latency clk 360.2 ps, hclk 407.5 ps, hclk - clk +47.3 ps, outside 40.0 ps
+    check_clock_balance: FF mean latency clk 237.7 ps, hclk 230.5 ps, hclk - clk -7.2 ps, within 25.0 ps
+    check_clock_balance: FAIL hclk - clk mean latency outside the tolerance: SS +47.3 ps
+
+``make signoff`` runs this check ahead of the sign-off command, so it stops
+there on this build until the ``hclk`` alignment is changed.
+
 Not run yet
 -----------
 
-The session that ran r27 ended before ``make signoff``: no sign-off run,
+No sign-off run,
 ``--release`` run or ``make handoff`` has been made on this build, so
 none of the sign-off figures (extracted setup and hold, IR drop, power,
 DRC, LVS, ``rtl``) exists for this RTL yet, and the 4K cycles and 32K
@@ -185,7 +209,5 @@ are the flow's own, on its extracted wires. The next steps are ``make
 signoff SIGNOFF_FLAGS="-j 15 --record"`` on this build, then the
 ``--release`` run, each alone on the machine; make finds every flow stage
 current as long as the build folder and the files that the flow reads are
-unchanged. The ``hclk`` balance figure of the swap stage (47.7 ps behind
-``clk`` at SS) is over the project's own bound of 40 ps, so the clock
-balance check is expected to fail on this database and calls for a change
-to the ``hclk`` alignment.
+unchanged. The clock balance check fails on this database (above), which calls for
+a change to the ``hclk`` alignment first.

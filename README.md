@@ -81,8 +81,10 @@ RTL with the same flow to the final GDS and views (`make flow-final` at
 7c6ed8b, 4 hours 46 minutes, picture `runs/pictures/r27_layout.png`,
 record `runs/r27_release_1_2.rst`): on the flow's own extracted wires,
 setup +4.0 ps at SS after three threshold swaps and hold +1.5 ps at FF,
-router violations 0, SLVT 13.9%, utilization 54.3%. The swap stage left
-`hclk` 47.7 ps behind `clk` at SS, over the project's own bound of 40 ps.
+router violations 0, SLVT 13.9%, utilization 54.3%. On its final
+database the loop report (A +467.5 ps, B +578.8 ps at the least) and the
+scan shift through all 16 chains pass, and the clock balance check fails:
+`hclk` is 47.3 ps behind `clk` at SS against its 40 ps.
 No sign-off run has been made on r27's build, so release 1.1 stays the
 signed-off design.
 `signoff/pending` lists the `rtl` tool fault, with r26's lone run standing
@@ -324,10 +326,9 @@ Open:
 
 - release 1.2 is not signed off: r27 laid 7c6ed8b's RTL out to the final
   GDS and views, but no `make signoff` or `--release` run has been made on
-  it, and its `hclk` is 47.7 ps behind `clk` at SS in the swap stage's
-  figures, over the clock balance check's 40 ps. The next steps are a
-  change to the `hclk` alignment if the check fails on the final database,
-  then `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
+  it, and the clock balance check fails on its final database (`hclk`
+  47.3 ps behind `clk` at SS, against 40 ps; `make signoff` stops there).
+  The next steps are a change to the `hclk` alignment, then `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
   build and then the `--release` run, each alone on the machine; with the
   `rtl` pending row a whole run whose `rtl` search stops again ends
   SIGNOFF OPEN, which is not a sign-off either. Synthesis that keeps the
