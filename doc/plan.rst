@@ -343,9 +343,16 @@ to one sample and formed at the size of the symbols whose pilots set the
 step deviation, and a window reports a P1 whose peak it holds. The stated
 sample range of a symbol now starts one sample earlier
 (:doc:`interface`, Symbol processing). Run r27
-(``runs/r27_release_1_2.rst``) lays this RTL out with the same flow. No
-``--release`` run has been made, so release 1.1 stays the signed-off
-design.
+(``runs/r27_release_1_2.rst``) laid this RTL out with the same flow, and
+run r28 (``runs/r28_hclk_align.rst``) took r27's build on with a new stage
+that takes a cell out of the ``hclk`` delay chain on the routed block, so
+that the two clock trees' means lie within the balance check's tolerances.
+The whole sign-off run on r28's build failed on one pin's slew at SS
+(``scan_out_buffer_1/Y``, 325.3 ps against 320 ps), and ``rtl`` stopped at
+its search limit again (alone it passed). A further stage swaps the
+drivers of pins within 5% of the slew limit to SLVT after the last route;
+the sign-off of its result is still to be run, so release 1.1 stays the
+signed-off design.
 
 Release 1.1
 -----------

@@ -98,6 +98,17 @@ r27   7c6ed8b      release 1.2     +4.0      0           +1.5     0         0   
                    sign-off yet
                    (SS, flow's
                    extraction)
+r28   ecafc5d      release 1.2     +4.0      0           +1.5     0         0      19,823       :doc:`r28_hclk_align`
+      (r27's       RTL: align                            (FF)                      (placed)
+      database     stage on r27's
+      from its     routed block;
+      swap stage)  make signoff:
+                   FAIL on one
+                   pin's slew,
+                   rtl open
+                   (tool)
+                   (SS, flow's
+                   extraction)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::
@@ -126,3 +137,4 @@ r27   7c6ed8b      release 1.2     +4.0      0           +1.5     0         0   
    r25_release_1_1
    r26_release_1_2
    r27_release_1_2
+   r28_hclk_align

@@ -211,3 +211,7 @@ signoff SIGNOFF_FLAGS="-j 15 --record"`` on this build, then the
 current as long as the build folder and the files that the flow reads are
 unchanged. The clock balance check fails on this database (above), which calls for
 a change to the ``hclk`` alignment first.
+
+Run r28 (``runs/r28_hclk_align.rst``) continues from this build's swap
+stage with a new stage that takes a cell out of the ``hclk`` delay chain,
+and runs the sign-off on the result.

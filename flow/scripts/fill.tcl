@@ -3,7 +3,7 @@
 source flow/scripts/backend.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
-load_design $flow_build/5_5_align.odb flow/constraints/func.sdc
+load_design $flow_build/5_6_slew.odb flow/constraints/func.sdc
 set block [ord::get_db_block]
 set results $flow_build/results
 

@@ -41,8 +41,8 @@ and run `make signoff` there: the commits after it change the RTL (the
 SRAM clock gates) and the flow (the tree keeps each gated SRAM on its gate,
 the swap stage's cell lookup, a GDS with a fixed date).
 
-**The RTL on `main` from commit 7c6ed8b on is release 1.2's and is not
-laid out or signed off yet.** Release 1.2 mends ten functional faults, each
+**The RTL on `main` from commit 7c6ed8b on is release 1.2's. It is laid
+out at full size (r28) but not signed off yet.** Release 1.2 mends ten functional faults, each
 with a test that fails without the mend. The first six came with the RTL
 of b56af47: the read position no longer wraps when `adj` moves a saturated
 offset (the loaded offset is 17 bits), an acquisition symbol's guard error
@@ -66,28 +66,38 @@ checks of the sign-off command pass on 7c6ed8b's RTL with the tests of
 69e5c0a (`signoff run --only lock,design,bench,mutants,coverage`: bench 16
 of 16, coverage, mutants 30 of 30 and 19 of 20 control).
 
-Run r26 laid out b56af47's RTL (`runs/r26_release_1_2.rst`, picture
-`runs/pictures/r26_layout.png`), and `make signoff SIGNOFF_FLAGS="-j 15
---record"` on r26's build at commit 77cd4cd ended **SIGNOFF FAIL with one
-failed check, `rtl`**: its search for renamed and merged registers stopped
-at its fixed 30 minutes in the whole run and reported 2,461 registers as
-differing, the tool fault seen in r16 to r20. Run alone on the same
-database, `rtl` passed all 7 items in 1,332 s. The other 27 checks passed
-in the whole run (frozen, antenna, rebuilt, levels, faults and record not
-applicable): setup +8.8 ps at SS, hold +1.0 ps at FF, TNS 0, DRC 0, LVS 7
-of 7, IR 1.62% on VDD and 1.48% on VSS with 3 mW for each SRAM. r26's
-figures below are those of the earlier RTL. Run r27 laid out 7c6ed8b's
-RTL with the same flow to the final GDS and views (`make flow-final` at
-7c6ed8b, 4 hours 46 minutes, picture `runs/pictures/r27_layout.png`,
-record `runs/r27_release_1_2.rst`): on the flow's own extracted wires,
-setup +4.0 ps at SS after three threshold swaps and hold +1.5 ps at FF,
-router violations 0, SLVT 13.9%, utilization 54.3%. On its final
-database the loop report (A +467.5 ps, B +578.8 ps at the least) and the
-scan shift through all 16 chains pass, and the clock balance check fails:
-`hclk` is 47.3 ps behind `clk` at SS against its 40 ps.
-No sign-off run has been made on r27's build, so release 1.1 stays the
-signed-off design.
-`signoff/pending` lists the `rtl` tool fault, with r26's lone run standing
+Run r26 laid out b56af47's RTL (`runs/r26_release_1_2.rst`), and its
+`make signoff` ended SIGNOFF FAIL with one failed check, `rtl`, whose
+search for renamed and merged registers stopped at its fixed 30 minutes in
+the whole run (alone on the same database it passed). Run r27 laid out
+7c6ed8b's RTL with the same flow to the final GDS and views
+(`runs/r27_release_1_2.rst`), and its final database failed the project's
+clock balance check (`hclk` 47.3 ps behind `clk` at SS against 40 ps).
+Run r28 (`runs/r28_hclk_align.rst`, picture `runs/pictures/r28_layout.png`)
+took r27's build on from its swap stage with a new flow stage, `align`
+(commit ecafc5d), which took one cell out of the `hclk` delay chain and
+routed the one changed net again (router violations 0): the balance check
+then passes (`hclk` +23.2 ps at SS, -20.2 ps at FF against `clk`), as do
+the loop report and the scan shift through all 16 chains. `make signoff
+SIGNOFF_FLAGS="-j 15 --record"` on r28's build at ecafc5d then ran the
+whole sign-off: **it fails on slew at one pin**, `scan_out_buffer_1/Y`
+(an LVT BUFx2 driving the `scan_out[1]` port from the middle of the core)
+at 325.3 ps at SS against 320 ps in both modes, and `rtl` stopped at its
+search limit again (open under its `tool:` row; run alone on the same
+database it passed all 7 items in 1,345 s). Of the checks that had ended when this was written, lock, size, structure,
+design, bench (16 of 16), coverage, equiv, mutants, gatesim (24 of 24),
+drc, power, crossings, placement, lvs, grid, parasitics, slack (36 of 36),
+corners and macros passed; the rest of the run's figures are in the r28
+record.
+A new flow stage, `slew` (`flow/scripts/eco_slew.tcl`), swaps the drivers
+of pins within 5% of the slew limit to SLVT after the last route. On r28's
+routed database it swapped that one driver (setup through it 231.1 to
+254.4 ps, hold 157.6 to 153.6 ps, on the flow's extraction), after which
+no pin lies within 5% of the limit; the fill, GDS and views after it and
+the sign-off of that database are still to be run.
+**Release 1.2 is therefore not signed off, and release 1.1 stays the
+signed-off design.**
+`signoff/pending` lists the `rtl` tool fault, with r28's lone run standing
 in. The sign-off configuration adds 3 mW for each SRAM macro to the power
 behind the IR check, as the specification asks, and the loop report fails
 on a negative loop slack.
@@ -235,6 +245,12 @@ before and after the SRAM clock gates.
 
 Closed:
 
+- release 1.2's RTL of 7c6ed8b laid out at full size (r27, and r28 from
+  r27's swap stage on with the `align` stage): router violations 0, the
+  project's own checks on the final database pass (clock balance with
+  `hclk` +23.2 ps at SS and -20.2 ps at FF against `clk`, loops, scan shift
+  through all 16 chains, SLVT 13.9%, utilization 54.3%); the whole sign-off
+  run on it fails on one pin's slew (see Open)
 - release 1.2's first RTL (b56af47) laid out at full size (r26): `make
   signoff` at 77cd4cd passes
   every check but `rtl` (27 passed), and `rtl` alone on the same database
@@ -324,21 +340,24 @@ Closed:
 
 Open:
 
-- release 1.2 is not signed off: r27 laid 7c6ed8b's RTL out to the final
-  GDS and views, but no `make signoff` or `--release` run has been made on
-  it, and the clock balance check fails on its final database (`hclk`
-  47.3 ps behind `clk` at SS, against 40 ps; `make signoff` stops there).
-  The next steps are a change to the `hclk` alignment, then `make signoff SIGNOFF_FLAGS="-j 15 --record"` on r27's
-  build and then the `--release` run, each alone on the machine; with the
-  `rtl` pending row a whole run whose `rtl` search stops again ends
-  SIGNOFF OPEN, which is not a sign-off either. Synthesis that keeps the
+- release 1.2 is not signed off. The whole sign-off run on r28's build
+  (7c6ed8b's RTL, flow at ecafc5d) fails on one pin's slew,
+  `scan_out_buffer_1/Y` at 325.3 ps at SS against 320 ps, a pin that the
+  repair on the routed wires had judged before routing the block again and
+  that no later stage looked at. The new `slew` stage swaps its driver to
+  SLVT (on r28's routed database: no pin within 5% of the limit after it); fill, GDS and views after it, then `make signoff
+  SIGNOFF_FLAGS="-j 15 --record"` (about 3 hours 10 minutes on this
+  machine, alone) and the `--release` run are still to be run, and with the
+  `rtl` pending row a whole run whose search stops again ends SIGNOFF
+  OPEN, which is not a sign-off either. Synthesis that keeps the
   flip-flops' names (`signoff help logic`) may let the search end in time;
   the flow's synthesis already names each flip-flop after its register, and
   no further change was tried
 - the `rtl` check's search stops at 30 minutes of wall clock in a whole
   run: it passed in every whole run from r21 to r25 at 15 cores, and failed
-  in r26's (this machine ran the flow's stages 1.5 to 2 times slower than
-  r25's), as in r16 to r20; alone on r26's database it passed in 1,332 s
+  in r26's and r28's (this machine ran the flow's stages 1.5 to 2 times
+  slower than r25's), as in r16 to r20; alone it passed on r26's database
+  in 1,332 s and on r28's in 1,345 s
 - the sign-off power figure now includes the 3 mW for each SRAM that the
   configuration adds for the IR check: 61.25 mW in r26, over release 1.1's
   target of at most 50.7 mW, which was measured on the kit's SRAM views
