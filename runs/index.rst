@@ -107,8 +107,7 @@ r28   ecafc5d      release 1.2     +4.0      0           +1.5     0         0   
                    pin's slew,
                    rtl open
                    (tool)
-                   (SS, flow's
-                   extraction)
+                   (SS, signoff)
 ====  ===========  ==============  ========  ==========  =======  ========  =====  ===========  ==================
 
 .. toctree::

@@ -118,8 +118,45 @@ the ``slew`` stage (OpenROAD, mostly one thread) from 21:50 to 22:22. The first 
   PASS  corners      11 of 11 items passed, 4543 s
   PASS  macros       11 of 11 items passed, 6589 s
 
-The remaining checks (ir, clocks, sdc, constrained, exceptions, routing,
-goals and the rest) had not ended when this part was written.
+and the rest of the run::
+
+  PASS  exceptions   3 of 3 items passed, 8152 s
+  PASS  constrained  19 of 19 items passed, 8153 s
+  PASS  clocks       16 of 16 items passed, 8153 s
+  PASS  sdc          21 of 21 items passed, 8155 s
+  PASS  ir           2 of 2 items passed, 8384 s
+  PASS  routing      5 of 5 items passed, 9074 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL zurna_ofe (not signed off): 26 passed; failed: electrical; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 9,074 s (2 hours 31 minutes; r26's 3 hours 9 minutes).
+Figures from its report (r26 in brackets):
+
+==========================  ==============================  ==============================
+figure                      r28                             r26
+==========================  ==============================  ==============================
+func setup SS / TT / FF     +4.0 / +139.0 / +160.8          +8.8 / +95.6 / +121.3
+func hold SS / TT / FF      +14.1 / +11.6 / +1.5            +9.3 / +6.7 / +1.0
+shift setup SS / TT / FF    +1,798.2 / +1,866.4 /           +1,800.4 / +1,856.2 /
+                            +1,882.1                        +1,871.7
+shift hold SS / TT / FF     +14.1 / +11.6 / +1.5            +9.3 / +6.7 / +1.0
+IR drop VDD / VSS           10.7 mV, 1.53% / 9.7 mV, 1.39%  1.62% / 1.48%
+                            (3 mW an SRAM added)
+power at TT                 60.64 mW (24.0 added for the    61.25 mW
+                            SRAMs; clock network 15.77,
+                            sequential 9.34, combinational
+                            7.90, SRAM macros 27.64,
+                            leakage 1.52 inside these)
+clock skew, port skew,      66.3 ps, 35.5 ps, 55.7 ps       73.7, 23.6, 59.3 ps
+clock slew
+wire, vias                  826,147 um, 1,510,138           839,064 um, 1,523,157
+4K symbol, 32K share        30,451 cycles, 60.6%            30,451, 60.6%
+coverage lines / branches   98.74% / 97.86%                 99.00% / 98.28%
+synthesized cells           135,144                         135,212
+==========================  ==============================  ==============================
+
+``--record`` wrote these figures to ``runs/signoff.csv`` (r26's before).
 
 ``rtl`` again stopped at its 30-minute search in the whole run, with the
 pattern of r26 and r16 to r20 (277 registers of the RTL and 137 of the

@@ -84,11 +84,18 @@ whole sign-off: **it fails on slew at one pin**, `scan_out_buffer_1/Y`
 (an LVT BUFx2 driving the `scan_out[1]` port from the middle of the core)
 at 325.3 ps at SS against 320 ps in both modes, and `rtl` stopped at its
 search limit again (open under its `tool:` row; run alone on the same
-database it passed all 7 items in 1,345 s). Of the checks that had ended when this was written, lock, size, structure,
-design, bench (16 of 16), coverage, equiv, mutants, gatesim (24 of 24),
-drc, power, crossings, placement, lvs, grid, parasitics, slack (36 of 36),
-corners and macros passed; the rest of the run's figures are in the r28
-record.
+database it passed all 7 items in 1,345 s). The run ended SIGNOFF FAIL: 26 passed, failed
+electrical, open rtl (frozen, antenna, rebuilt, levels, faults and record
+not applicable). Its figures (r28; r26 in brackets): setup +4.0 ps at SS,
++139.0 at TT, +160.8 at FF (+8.8, +95.6, +121.3); hold +14.1, +11.6,
++1.5 ps (+9.3, +6.7, +1.0), the same in shift; TNS 0; shift setup
++1,798.2 ps at SS; IR drop with 3 mW for each SRAM 10.7 mV, 1.53% on VDD
+and 9.7 mV, 1.39% on VSS (1.62%, 1.48%); power at TT 60.64 mW with the
+24 mW added for the SRAMs (61.25); clock slew 55.7 ps, port register skew
+35.5 ps; DRC, LVS, routing (0 violations, 826,147 um of wire) pass; bench
+16 of 16 with the 4K symbol in 30,451 cycles and the 32K share 60.6%;
+mutants 30 of 30 and 19 of 20 control; coverage 98.74% of lines and
+97.86% of branches.
 A new flow stage, `slew` (`flow/scripts/eco_slew.tcl`), swaps the drivers
 of pins within 5% of the slew limit to SLVT after the last route. On r28's
 routed database it swapped that one driver (setup through it 231.1 to
